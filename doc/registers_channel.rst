@@ -1,0 +1,105 @@
+The channel registers are listed below. Fields marked "applied" reach the
+core side only at an apply. Unlisted bits read as 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x43480001
+     - Channel identifier
+   * - 0x01
+     - CONTROL
+     - RW
+     - 0x0
+     - [0] ENABLE: 1 runs the channel's clk_core logic; 0 stops its clock
+   * - 0x02
+     - APPLY
+     - W, R
+     - 0x0
+     - A write of any value starts an apply. Read: [0] APPLY_PENDING
+   * - 0x03
+     - SC_FREQ
+     - RW, applied
+     - 0x0
+     - [31:0] subcarrier NCO frequency word (full circle 2^32 per sample)
+   * - 0x04
+     - CIC
+     - RW, applied
+     - 0x3
+     - [7:0] DECIMATION_M1: decimation R minus 1 (R from 4 to 256).
+       [13:8] OUTPUT_SHIFT
+   * - 0x05
+     - COSTAS
+     - RW, applied
+     - 0x0
+     - [4:0] KP_SHIFT, [12:8] KI_SHIFT
+   * - 0x06
+     - SYMBOL_FREQ
+     - RW, applied
+     - 0x0
+     - [31:0] symbol NCO frequency word (full circle 2^32 per decimated
+       sample)
+   * - 0x07
+     - BITSYNC
+     - RW, applied
+     - 0x0
+     - [4:0] KP_SHIFT, [12:8] KI_SHIFT
+   * - 0x08
+     - SYNC_WORD
+     - RW, applied
+     - 0x0
+     - [31:0] sync word, first bit received in bit 31
+   * - 0x09
+     - SYNC_MASK
+     - RW, applied
+     - 0x0
+     - [31:0] 1 compares the bit
+   * - 0x0A
+     - FRAME
+     - RW, applied
+     - 0x0
+     - [9:0] FRAME_WORDS: words after the sync word, 1 to 512 (0 means 512).
+       [20:16] SYNC_THRESHOLD: most mismatched bits accepted
+   * - 0x10
+     - STATUS
+     - RO
+     - 0x0
+     - [0] FRAME_LOCK (snapshot). [1] POLARITY of the last sync word, 1 for
+       inverted (snapshot). [5:4] buffer full, [9:8] buffer busy (host view)
+   * - 0x11
+     - FRAMES_WRITTEN
+     - RO, snapshot
+     - 0x0
+     - [31:0] frames completed in a buffer
+   * - 0x12
+     - FRAMES_DROPPED
+     - RO, snapshot
+     - 0x0
+     - [31:0] frames dropped because both buffers were held
+   * - 0x13
+     - SYNC_COUNT
+     - RO, snapshot
+     - 0x0
+     - [31:0] sync words found
+   * - 0x14
+     - COSTAS_FREQ
+     - RO, snapshot
+     - 0x0
+     - [31:0] Costas loop integrator
+   * - 0x15
+     - BITSYNC_FREQ
+     - RO, snapshot
+     - 0x0
+     - [31:0] bit synchronizer integrator
+   * - 0x16
+     - FRAMES_READ
+     - RO
+     - 0x0
+     - [31:0] frames read out on ``fo_``

@@ -1,0 +1,87 @@
+The top registers are listed below. Fields marked "applied" reach the core
+side only at an apply (APPLY register). Unlisted bits read as 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x544D5258
+     - Block identifier
+   * - 0x001
+     - CONTROL
+     - RW, applied
+     - 0x0
+     - [0] BB_SELECT: 0 PM (phase error), 1 FM (discriminator).
+       [1] LOOP_CLOSE: 1 closes the carrier loop; 0 holds ``dc_freq`` at
+       FREQ_BASE with both integrators cleared
+   * - 0x002
+     - APPLY
+     - W, R
+     - 0x0
+     - A write of any value starts an apply. Read: [0] APPLY_PENDING
+   * - 0x003
+     - CLOCK
+     - RW, RO
+     - 0x0
+     - [0] SELECT: 0 clk_wb (wideband), 1 clk_nb (narrowband).
+       [8] SWITCHING (RO): a switch is in progress.
+       [9] ACTIVE (RO): the source that clk_core carries
+   * - 0x004
+     - FREQ_BASE
+     - RW, applied
+     - 0x0
+     - [31:0] frequency word with the loop open
+   * - 0x005
+     - LOOP_KP
+     - RW, applied
+     - 0x0
+     - [15:0] proportional gain
+   * - 0x006
+     - LOOP_KI
+     - RW, applied
+     - 0x0
+     - [15:0] first integrator gain
+   * - 0x007
+     - LOOP_KII
+     - RW, applied
+     - 0x0
+     - [15:0] second integrator gain
+   * - 0x009
+     - LOCK_CONFIG
+     - RW, applied
+     - 0x0
+     - [3:0] WINDOW: averages over 2^WINDOW samples.
+       [31:16] LOCK_THRESHOLD: lock while the mean absolute phase error is
+       below it
+   * - 0x010
+     - STATUS
+     - RO, snapshot
+     - 0x0
+     - [0] LOCK
+   * - 0x011
+     - LEVEL
+     - RO, snapshot
+     - 0x0
+     - [15:0] mean CORDIC magnitude over the window
+   * - 0x012
+     - PHASE_ERROR
+     - RO, snapshot
+     - 0x0
+     - [15:0] mean absolute phase error over the window
+   * - 0x013
+     - FREQ_WORD
+     - RO, snapshot
+     - 0x0
+     - [31:0] last frequency word on ``dc_freq``
+   * - 0x018
+     - FRAME_COUNT
+     - RO
+     - 0x0
+     - [31:0] frames forwarded on ``frm_``
