@@ -1,0 +1,122 @@
+===============================================================================
+Morioka-TMRX Design Review
+===============================================================================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below comes
+with the case that fails, and the plan was fixed as stated. The last column
+names the test or run that covers the finding, and section 2 gives the state
+of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - In scan_shift the clock-mux control, the select synchronizers and the
+       clk_wb and clk_nb reset synchronizers have no clock, so chains 0 and
+       1 cannot shift through them.
+     - serious
+     - Scan muxes on clk_wb and clk_nb at their pins, ahead of the mux
+       control, and the mux after the glitch-free mux kept.
+     - ``signoff`` in scan_shift at the top (constrained, slack), and the
+       scan shift simulation of chains 0 and 1
+   * - DR-2
+     - Select written to clk_nb at 0 ns and back to clk_wb at 40 ns. Both
+       gates overlap and clk_core carries a 0.46 ns low pulse.
+     - serious
+     - A select written during a switch is taken only once that switch has
+       completed. CLOCK.SWITCHING reports the switch on clk_host.
+     - Clock switch test (select writes 1 to 10 clk_host cycles apart), and
+       the bench run of back-to-back select writes
+   * - DR-3
+     - A core reset during a back-pressured readout clears the writer's full
+       flag, and the writer reuses the buffer being read, so ``frm_`` carries
+       a spliced frame.
+     - serious
+     - Four-phase handshake of levels per buffer (writer's full, reader's
+       busy), free to the writer only when both are low. Every frame is
+       delivered whole or discarded whole.
+     - Bench runs with a core reset and a host reset at each phase of a
+       back-pressured readout, checking every frame whole
+   * - DR-4
+     - With an apply toggle reset to 0 on both sides, a host reset alone
+       after one apply makes the core load defaults, and after two applies
+       leaves it on old settings while the registers read defaults.
+     - serious
+     - The host side issues an apply of its own when either reset ends, so
+       the core side's configuration equals the registers. A write that
+       meets an apply in flight is held until it is taken.
+     - Bench runs resetting each side alone after an odd and an even number
+       of applies, then checking behaviour and register reads
+   * - DR-5
+     - The level steps from 0x0FFF to 0x1000 and per-bit synchronizers
+       capture 0x1FFF, a value never produced.
+     - serious
+     - Every multi-bit status word crosses as held data on a synchronized
+       toggle.
+     - Bench run polling status registers while they change
+   * - DR-6
+     - Three micro-rotations per stage need 6.95 to 8.5 ns against 7.407 ns.
+     - serious
+     - Two micro-rotations per stage, fold merged with micro-rotation 0,
+       twelve loop stages against the limit of 13.
+     - Placed timing of the top at the slow corner, and the bench's
+       ``loop_latency_cycles`` figure
+   * - DR-7
+     - With the block's registers at about 4.0 ns and the neighbour at
+       5.1 ns, ``dc_freq`` changes 0.6 ns before the neighbour's edge.
+     - serious
+     - Insertion target of 4.5 ns at the slow corner in both modes, the
+       west-port mean within 0.2 ns of it, published in the Integration
+       document.
+     - Flat timing script (mean west-port arrival in both modes)
+   * - DR-8
+     - Half of the clk_wb period is 3.704 ns, and rise and fall delays
+       through the gate, OR and scan mux differ by 30 to 70 ps, so a timed
+       run reads a 3.64 ns phase with no switch at all.
+     - serious in a timed run
+     - The switch test runs at zero delay and measures both phases at the
+       mux output. Duty-cycle distortion is left to static timing's pulse
+       width checks. A timed run is recorded for information.
+     - Clock switch test, and ``signoff`` pulse-width slack
+   * - DR-9
+     - Twelve micro-rotations leave up to 4.9e-4 rad, about 5 LSB of a
+       16-bit phase.
+     - minor
+     - Fifteen micro-rotations.
+     - Model phase accuracy check and the bench's word-by-word comparison
+       of ``dc_freq``
+   * - DR-10
+     - The west budget after uncertainty and OCV is about 1.9 ns, not
+       2.37 ns, and the source chain takes about 0.8 ns.
+     - minor
+     - Budgets restated in the Specification, section 10.
+     - Placed timing of the west ports
+   * - DR-11
+     - Without a last-word flag the arbiter can split a frame at a reader
+       bubble or wait a whole frame for the next start of frame.
+     - minor
+     - ``fo_last`` added to the channel's frame port.
+     - Bench run with ``frm_ready`` stalls and reader bubbles
+   * - DR-12
+     - 40-bit integrators leave too few fraction bits for a loop of about
+       100 Hz.
+     - minor
+     - Bandwidth range stated and integrator widths derived in the Carrier
+       Loop document.
+     - Bench run at the narrowest loop bandwidth against the model
+
+2. State of Each Finding
+========================
+
+The state of the covering tests and runs is given in the README's table of
+open items and in the Verification document.
