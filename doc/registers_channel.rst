@@ -28,29 +28,35 @@ core side only at an apply. Unlisted bits read as 0.
      - SC_FREQ
      - RW, applied
      - 0x0
-     - [31:0] subcarrier NCO frequency word (full circle 2^32 per sample)
+     - [31:0] subcarrier NCO frequency word, a full circle being 2^32 per
+       sample. The Costas integrator starts here at every apply
    * - 0x04
      - CIC
      - RW, applied
      - 0x3
-     - [7:0] DECIMATION_M1: decimation R minus 1 (R from 4 to 256).
-       [13:8] OUTPUT_SHIFT
+     - [7:0] DECIMATION_M1: decimation R minus 1 (R from 4 to 256); values
+       below 3 act as 3.
+       [13:8] OUTPUT_SHIFT: right shift of the comb output, rounded half up
+       and saturated to 16 bits
    * - 0x05
      - COSTAS
      - RW, applied
      - 0x0
-     - [4:0] KP_SHIFT, [12:8] KI_SHIFT
+     - [4:0] KP_SHIFT, [12:8] KI_SHIFT: proportional and integral gains of
+       2^(shift - 16) NCO word LSB per error LSB
    * - 0x06
      - SYMBOL_FREQ
      - RW, applied
      - 0x0
-     - [31:0] symbol NCO frequency word (full circle 2^32 per decimated
-       sample)
+     - [31:0] symbol NCO frequency word, a full symbol being 2^32 per
+       decimated sample, from 2^24 to 2^31 - 1. The bit synchronizer's
+       integrator starts here at every apply
    * - 0x07
      - BITSYNC
      - RW, applied
      - 0x0
-     - [4:0] KP_SHIFT, [12:8] KI_SHIFT
+     - [4:0] KP_SHIFT, [12:8] KI_SHIFT: proportional and integral gains of
+       2^(shift - 16) NCO word LSB per error LSB
    * - 0x08
      - SYNC_WORD
      - RW, applied
@@ -65,8 +71,10 @@ core side only at an apply. Unlisted bits read as 0.
      - FRAME
      - RW, applied
      - 0x0
-     - [9:0] FRAME_WORDS: words after the sync word, 1 to 512 (0 means 512).
-       [20:16] SYNC_THRESHOLD: most mismatched bits accepted
+     - [9:0] FRAME_WORDS: words after the sync word, taken modulo 512, with
+       0 meaning 512.
+       [20:16] SYNC_THRESHOLD: most mismatched bits accepted, for the true
+       and for the inverted sync word
    * - 0x10
      - STATUS
      - RO
@@ -87,17 +95,20 @@ core side only at an apply. Unlisted bits read as 0.
      - SYNC_COUNT
      - RO, snapshot
      - 0x0
-     - [31:0] sync words found
+     - [31:0] sync words found, true and inverted; cleared by the core
+       reset only
    * - 0x14
      - COSTAS_FREQ
      - RO, snapshot
      - 0x0
-     - [31:0] Costas loop integrator
+     - [31:0] Costas loop integrator in NCO word units, SC_FREQ plus the
+       tracked offset
    * - 0x15
      - BITSYNC_FREQ
      - RO, snapshot
      - 0x0
-     - [31:0] bit synchronizer integrator
+     - [31:0] bit synchronizer integrator in symbol NCO word units,
+       SYMBOL_FREQ plus the tracked offset
    * - 0x16
      - FRAMES_READ
      - RO
