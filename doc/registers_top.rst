@@ -19,8 +19,8 @@ side only at an apply (APPLY register). Unlisted bits read as 0.
      - RW, applied
      - 0x0
      - [0] BB_SELECT: 0 PM (phase error), 1 FM (discriminator).
-       [1] LOOP_CLOSE: 1 closes the carrier loop; 0 holds ``dc_freq`` at
-       FREQ_BASE with both integrators cleared
+       [1] LOOP_CLOSE: 1 closes the carrier loop. With 0 both integrators
+       are held at 0 and every valid sample gives ``dc_freq`` = FREQ_BASE
    * - 0x002
      - APPLY
      - W, R
@@ -42,24 +42,28 @@ side only at an apply (APPLY register). Unlisted bits read as 0.
      - LOOP_KP
      - RW, applied
      - 0x0
-     - [15:0] proportional gain
+     - [10:0] MANTISSA, [15:11] SHIFT: proportional gain
+       MANTISSA · 2^(-16 - SHIFT) (Carrier Loop, section 7.1)
    * - 0x006
      - LOOP_KI
      - RW, applied
      - 0x0
-     - [15:0] first integrator gain
+     - [10:0] MANTISSA, [15:11] SHIFT: first integrator gain
+       MANTISSA · 2^(-24 - SHIFT)
    * - 0x007
      - LOOP_KII
      - RW, applied
      - 0x0
-     - [15:0] second integrator gain
+     - [10:0] MANTISSA, [15:11] SHIFT: second integrator gain
+       MANTISSA · 2^(-40 - SHIFT)
    * - 0x009
      - LOCK_CONFIG
      - RW, applied
      - 0x0
-     - [3:0] WINDOW: averages over 2^WINDOW samples.
-       [31:16] LOCK_THRESHOLD: lock while the mean absolute phase error is
-       below it
+     - [3:0] WINDOW: averages over 2^WINDOW valid samples, results
+       updated once per window.
+       [31:16] LOCK_THRESHOLD: lock while the mean absolute phase error
+       (2^16 LSB per turn) is below it
    * - 0x010
      - STATUS
      - RO, snapshot
