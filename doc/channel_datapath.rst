@@ -477,14 +477,14 @@ signal is a BPSK subcarrier phase-modulated onto the carrier with an index of
      - 0x0903
      - R = 4, OUTPUT_SHIFT = 9
    * - COSTAS
-     - 0x1419
-     - KP_SHIFT = 25, KI_SHIFT = 20
+     - 0x1218
+     - KP_SHIFT = 24, KI_SHIFT = 18
    * - SYMBOL_FREQ
      - 0x40000000
      - 4 decimated samples per symbol
    * - BITSYNC
-     - 0x1419
-     - KP_SHIFT = 25, KI_SHIFT = 20
+     - 0x0E16
+     - KP_SHIFT = 22, KI_SHIFT = 14
    * - SYNC_WORD
      - 0x1ACFFC1D
      - 32-bit attached sync marker
@@ -496,8 +496,61 @@ signal is a BPSK subcarrier phase-modulated onto the carrier with an index of
      - 8 words per frame, up to 3 mismatched bits
 
 For other rates, OUTPUT_SHIFT is about N · log2(R) + 1 for an index of 1
-rad, and each gain shift moves by about log2(R) when R changes, since the
-loop gains per decimated sample scale with R.
+rad. The loop gains per decimated sample grow with R and with the signal
+amplitude at I, so each gain shift moves down by about log2(R/4) and up by
+one for each halving of the amplitude.
+
+Four channels can share one baseband when their subcarriers are odd
+multiples of 8.4375 MHz (SC_FREQ = (2k + 1) · 2^27). At R = 8 every sum and
+difference of two subcarriers then falls on a zero of the decimator. The
+model runs such a case with four BPSK subcarriers of 0.5 rad each at 4.22
+Mbit/s (32 core cycles per bit), CIC = 0x0D07, COSTAS = 0x1218 and BITSYNC =
+0x0F17, and frames of 4 to 7 words.
+
+The results of both cases over 300,000 samples are listed below. The
+subcarriers are 40 ppm (single) and up to 45 ppm (four channels) away from
+SC_FREQ, the bit rates up to 30 ppm away from SYMBOL_FREQ, and white phase
+noise of 0.05 rad is added. Every frame after the first sync word was
+received whole, and the Costas integrator ended within 0.01% of the true
+subcarrier word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Frames received
+     - Frames correct
+     - Sync words
+     - Polarity
+   * - Single, 33.75 MHz
+     - 65
+     - 65
+     - 65
+     - 0
+   * - Channel 0, 8.44 MHz
+     - 58
+     - 58
+     - 59
+     - 0
+   * - Channel 1, 25.31 MHz
+     - 48
+     - 48
+     - 49
+     - 0
+   * - Channel 2, 42.19 MHz
+     - 41
+     - 41
+     - 42
+     - 1
+   * - Channel 3, 59.06 MHz
+     - 36
+     - 36
+     - 37
+     - 0
+
+The last sync word of each four-channel run starts a frame that the run
+ends before its last bit. With the subcarrier 10% away from SC_FREQ, or the
+bit rate 2% away from SYMBOL_FREQ, the same check fails.
 
 12. Reference Model
 ===================
@@ -505,5 +558,22 @@ loop gains per decimated sample scale with R.
 ``model/tmrx_channel_model.py`` is the bit-exact model of this datapath. It
 steps once per sample edge and reports each frame bit with the sample edge
 after which it is visible, and the status outputs as they stand after each
-edge. It also runs the signals of section 11 and of four channels on one
-baseband.
+edge. Run as a script, it generates the signals of section 11 and checks the
+frames, which takes about 8 s for the five channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Call
+     - Result
+   * - ``ChannelModel(cic_stages=4, **config)``
+     - The datapath right after an apply, configured by port name
+   * - ``apply(**config)``
+     - Restart with a new configuration, keeping ``sync_count``
+   * - ``run(samples)``, ``step(x)``
+     - Frame bits as tuples (edge, bit, first, last)
+   * - ``collect_frames(events)``
+     - Whole frames as lists of 32-bit words, first bit in bit 31
+   * - ``sync_count``, ``polarity``, ``frame_lock``, ``costas_freq``,
+       ``bitsync_freq``
+     - Status after the last edge
