@@ -18,12 +18,19 @@ core side only at an apply. Unlisted bits read as 0.
      - CONTROL
      - RW
      - 0x0
-     - [0] ENABLE: 1 runs the channel's clk_core logic; 0 stops its clock
+     - [0] ENABLE: 1 runs the channel's clk_core logic. 0 stops its clock
+       and holds that logic in reset, which discards the frame being
+       written and returns the core side's configuration and counters to
+       their reset values. After a write of 0, the next write to CONTROL
+       is held until the channel has stopped
    * - 0x02
      - APPLY
      - W, R
      - 0x0
-     - A write of any value starts an apply. Read: [0] APPLY_PENDING
+     - A write of any value starts an apply, and is held while an apply
+       is pending. Read: [0] APPLY_PENDING, 1 from the start of an apply
+       (the channel's own included) until the core side has taken it. It
+       reads 0 while the channel is stopped or in reset
    * - 0x03
      - SC_FREQ
      - RW, applied
@@ -80,17 +87,20 @@ core side only at an apply. Unlisted bits read as 0.
      - RO
      - 0x0
      - [0] FRAME_LOCK (snapshot). [1] POLARITY of the last sync word, 1 for
-       inverted (snapshot). [5:4] buffer full, [9:8] buffer busy (host view)
+       inverted (snapshot). [5:4] FULL: the writer's full level of buffers
+       1 and 0 as seen on clk_host. [9:8] BUSY: the reader holds buffer 1,
+       buffer 0
    * - 0x11
      - FRAMES_WRITTEN
      - RO, snapshot
      - 0x0
-     - [31:0] frames completed in a buffer
+     - [31:0] frames completed in a buffer since the channel last started
    * - 0x12
      - FRAMES_DROPPED
      - RO, snapshot
      - 0x0
-     - [31:0] frames dropped because both buffers were held
+     - [31:0] frames dropped since the channel last started, because both
+       buffers were held when the frame began
    * - 0x13
      - SYNC_COUNT
      - RO, snapshot
@@ -113,4 +123,5 @@ core side only at an apply. Unlisted bits read as 0.
      - FRAMES_READ
      - RO
      - 0x0
-     - [31:0] frames read out on ``fo_``
+     - [31:0] frames whose last word was transferred on ``fo_``, cleared
+       by the host reset only
