@@ -1,0 +1,16 @@
+# ============================================================================
+# config.mk : flow settings by stage
+# ============================================================================
+
+# runs
+THREADS         ?= 4
+
+# synthesis: smallest register bank that gets its own clock gate
+CLOCK_GATE_MIN  ?= 8
+
+# floorplan: empty until RTL freeze, then the channel's fixed width and height
+CHANNEL_OUTLINE ?=
+
+# placement: target density and setup repair
+PLACE_DENSITY   ?= 0.60
+REPAIR_TIMING   ?= 1

@@ -1,0 +1,142 @@
+# ============================================================================
+# floorplan_top.tcl : die, channel rows, spine and pins of the top
+# ============================================================================
+source $::env(FLOW_DIR)/open.tcl
+read_verilog $level_dir/synth.v
+link_design $level
+set block [ord::get_db_block]
+source $rc_settings
+
+# ABC's buffers go; placement repair rebuffers from real distances
+remove_buffers
+
+# ----------------------------------------------------------------------------
+# die
+# ----------------------------------------------------------------------------
+# Two rows of two channels with the spine between them, a 40 um column gap
+# and 20 um margins, both kept for routing.
+set dbu      [$block getDbUnitsPerMicron]
+set margin   20.0
+set gap      40.0
+set spine    240.0
+set channels [lsort -dictionary [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "tmrx_channel" ? [$inst getName] : [continue]}
+}]]
+if {[llength $channels] != 4} {
+  error "floorplan: [llength $channels] channels found, four expected"
+}
+set master [[$block findInst [lindex $channels 0]] getMaster]
+set channel_width  [expr {[$master getWidth] / double($dbu)}]
+set channel_height [expr {[$master getHeight] / double($dbu)}]
+set width  [expr {2 * $margin + 2 * $channel_width + $gap}]
+set height [expr {2 * $margin + 2 * $channel_height + $spine}]
+
+initialize_floorplan -site CoreSite -die_area "0 0 $width $height" -core_area "0 0 $width $height"
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# ----------------------------------------------------------------------------
+# channels
+# ----------------------------------------------------------------------------
+# Channels 0 and 1 form the south row (R0) and 2 and 3 the north row (MX),
+# west to east, so each repeater bank in the spine sits beside its pair and
+# every channel's pin edge faces the spine.
+set spine_bottom [expr {$margin + $channel_height}]
+set spine_top    [expr {$spine_bottom + $spine}]
+set east_x       [expr {$margin + $channel_width + $gap}]
+set places [list \
+  [list $margin $margin R0] [list $east_x $margin R0] \
+  [list $margin $spine_top MX] [list $east_x $spine_top MX]]
+foreach name $channels place $places {
+  lassign $place x y orientation
+  place_macro -macro_name $name -location "$x $y" -orientation $orientation -exact
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Rows stay only in the spine: the 20 um halo clears the column gap, and hard
+# blockages keep cells out of the margins.
+cut_rows -halo_width_x [expr {$gap / 2}] -halo_width_y 2.0
+foreach box [list \
+  [list 0 0 $margin $height] [list [expr {$width - $margin}] 0 $width $height] \
+  [list 0 0 $width $margin] [list 0 [expr {$height - $margin}] $width $height]] {
+  lassign $box x1 y1 x2 y2
+  odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+}
+
+# ----------------------------------------------------------------------------
+# pins
+# ----------------------------------------------------------------------------
+# West pins at the spine's west end and east pins at its east end, on Metal3
+# and Metal5 in turn. Scan pins and clk_scan enter at the south end of the
+# column gap on Metal2 and Metal4 in turn.
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach term [[ord::get_db_block] getBTerms] {
+      if {[string match $pattern [$term getName]]} { lappend names [$term getName] }
+    }
+  }
+  return [lsort -unique -dictionary $names]
+}
+proc place_column {names x from pitch layers} {
+  set y $from
+  set index 0
+  foreach name $names {
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    place_pin -pin_name $name -layer $layer -location "$x $y" -pin_size {1.0 0.5} -force_to_die_boundary
+    set y [expr {$y + $pitch}]
+    incr index
+  }
+}
+proc place_row {names y from pitch layers} {
+  set x $from
+  set index 0
+  foreach name $names {
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    place_pin -pin_name $name -layer $layer -location "$x $y" -pin_size {0.5 1.0} -force_to_die_boundary
+    set x [expr {$x + $pitch}]
+    incr index
+  }
+}
+
+# clocks and resets in the middle of each group
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+set west_lower   [port_names {dc_i* dc_q* dc_valid}]
+set west_clocks  {clk_wb rst_core_n clk_nb}
+set west_upper   [port_names {dc_freq*}]
+set pitch        1.68
+place_column $west_lower 0 [expr {$spine_middle - 10.08 - [llength $west_lower] * $pitch}] $pitch {Metal3 Metal5}
+place_column $west_clocks 0 [expr {$spine_middle - 5.04}] 5.04 {Metal5}
+place_column $west_upper 0 [expr {$spine_middle + 10.08}] $pitch {Metal3 Metal5}
+
+set east_lower   [port_names {reg_*}]
+set east_clocks  {clk_host rst_host_n}
+set east_upper   [port_names {frm_*}]
+set pitch        1.26
+place_column $east_lower $width [expr {$spine_middle - 10.08 - [llength $east_lower] * $pitch}] $pitch {Metal3 Metal5}
+place_column $east_clocks $width [expr {$spine_middle - 2.52}] 5.04 {Metal5}
+place_column $east_upper $width [expr {$spine_middle + 10.08}] $pitch {Metal3 Metal5}
+
+set south        [concat [port_names {scan_in*}] {clk_scan scan_en scan_mode} [port_names {scan_out*}]]
+set gap_middle   [expr {$margin + $channel_width + $gap / 2}]
+set pitch        1.44
+place_row $south 0 [expr {$gap_middle - ([llength $south] - 1) * $pitch / 2}] $pitch {Metal2 Metal4}
+
+# ----------------------------------------------------------------------------
+# report and checkpoint
+# ----------------------------------------------------------------------------
+set report [open $reports/floorplan.txt w]
+puts $report [format "%-24s %12.1f um" width $width]
+puts $report [format "%-24s %12.1f um" height $height]
+puts $report [format "%-24s %12.3f" aspect [expr {$width / $height}]]
+puts $report [format "%-24s %12.1f um" channel_width $channel_width]
+puts $report [format "%-24s %12.1f um" channel_height $channel_height]
+close $report
+puts [read [open $reports/floorplan.txt]]
+
+write_db $level_dir/floorplan.odb

@@ -1,0 +1,29 @@
+# ============================================================================
+# open.tcl : kit views, thread count and the previous checkpoint
+# ============================================================================
+set level     $::env(LEVEL)
+set level_dir $::env(LEVEL_DIR)
+set reports   $level_dir/reports
+file mkdir $reports
+set_thread_count $::env(THREADS)
+
+# kit and block views
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEF) {
+  read_lef $lef
+}
+read_liberty $::env(LIB_SLOW)
+foreach lib $::env(MACRO_LIB_SLOW) {
+  read_liberty $lib
+}
+
+# RC per layer from the kit's flow settings, once a design is loaded
+set rc_settings $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# The start is a netlist for the floorplan and a checkpoint afterwards.
+if {[info exists ::env(START_ODB)]} {
+  read_db $::env(START_ODB)
+  set block [ord::get_db_block]
+  source $rc_settings
+}

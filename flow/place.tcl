@@ -1,0 +1,31 @@
+# ============================================================================
+# place.tcl : timing-driven global placement, repair and detailed placement
+# ============================================================================
+source $::env(FLOW_DIR)/open.tcl
+read_sdc $::env(SDC)
+
+# Clock gates and the spare flop drive are kept out of repair.
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Cells spread to the target density, which leaves room for repair buffers
+# and the clock tree on top of the 52% utilization.
+set density $::env(PLACE_DENSITY)
+global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
+
+# buffers for slew, capacitance and fanout, then setup repair
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+if {$::env(REPAIR_TIMING)} {
+  repair_timing -setup -setup_margin 0.05 -max_passes 4
+}
+detailed_placement
+check_placement -verbose
+
+write_db $level_dir/placed.odb
+
+# timing at placement in the main mode
+source $::env(FLOW_DIR)/timing.tcl
+report_placed $reports/place_timing.txt
+save_image -resolution 2.0 $level_dir/placed.png

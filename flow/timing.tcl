@@ -1,0 +1,39 @@
+# ============================================================================
+# timing.tcl : setup and hold report after placement
+# ============================================================================
+proc report_placed {file} {
+  estimate_parasitics -placement
+  set wns [sta::worst_slack_cmd max]
+  set tns [sta::total_negative_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set cells 0
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match *fill* [$master getName]]} continue
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  set macro_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+
+  set out [open $file w]
+  puts $out [format "%-24s %12.3f ns" wns [sta::time_sta_ui $wns]]
+  puts $out [format "%-24s %12.3f ns" tns [sta::time_sta_ui $tns]]
+  puts $out [format "%-24s %12.3f ns" hold [sta::time_sta_ui $hold]]
+  puts $out [format "%-24s %12d" cells $cells]
+  puts $out [format "%-24s %12.0f um2" cell_area $area]
+  puts $out [format "%-24s %12.3f" utilization [expr {($area + $macro_area) / $core_area}]]
+  close $out
+  puts [read [open $file]]
+  report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -fields {slew cap fanout} \
+    -digits 3 > [file rootname $file]_paths.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > [file rootname $file]_drv.txt
+}
