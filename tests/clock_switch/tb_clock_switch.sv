@@ -388,8 +388,8 @@ module tb_clock_switch;
 
     $display("FIGURE select_writes %0d", WRITES);
     $display("FIGURE switches %0d", switches);
-    $display("FIGURE shortest_high_ns %0.3f", shortest_high);
-    $display("FIGURE shortest_low_ns %0.3f", shortest_low);
+    $display("FIGURE shortest_high_ns %0.4f", shortest_high);
+    $display("FIGURE shortest_low_ns %0.4f", shortest_low);
     $display("FIGURE longest_switch_nb_cycles %0.3f", longest_switch / NB_PERIOD);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
