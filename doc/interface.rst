@@ -313,8 +313,10 @@ insertion target (section 7 of the specification).
 =========
 
 Both resets are asynchronous and active low. Each clock domain releases its
-own reset synchronously, two cycles after the raw reset rises. Each reset
-must be held low for at least 400 ns, which covers the slowest clock
+own reset synchronously, two cycles after the raw reset rises. clk_core is
+stopped while ``rst_core_n`` is low and starts on clk_wb at the fourth clk_wb
+edge after it rises, so the clk_core domain is released at the fifth. Each
+reset must be held low for at least 400 ns, which covers the slowest clock
 (clk_nb, 23.364 ns) for 16 cycles, the reset synchronizers on every clock and
 the synchronizers that carry the reset to the other side of each crossing.
 The outcome of each reset is given below.
