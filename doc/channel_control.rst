@@ -209,9 +209,11 @@ free when the writer has not written a frame into it that is waiting for
 handover, its full level is low, and the reader's busy level as seen on
 clk_channel is low. When neither buffer is free, the frame is dropped whole,
 every bit up to the next ``frame_first`` is ignored, and FRAMES_DROPPED
-counts it. At ``frame_last`` the writer records the address of the last word
-for the buffer's handshake and counts the frame in FRAMES_WRITTEN. The word
-addresses are listed below.
+counts it. At ``frame_last`` the writer counts the frame in FRAMES_WRITTEN,
+and it marks the frame complete, with the address of its last word, at the
+edge at which the SRAM writes that word. A stop or a reset can therefore not
+leave a complete frame without its last word. The word addresses are listed
+below.
 
 .. list-table::
    :header-rows: 1

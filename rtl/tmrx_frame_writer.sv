@@ -32,6 +32,7 @@ module tmrx_frame_writer (
   logic [4:0]  bit_count;
   logic [31:0] shift;
 
+  logic [1:0]  available;
   logic        start;
   logic        preferred;
   logic        chosen;
@@ -44,11 +45,14 @@ module tmrx_frame_writer (
   logic        word_end;
   logic        frame_end;
 
+  // a buffer whose last word is being written is not yet marked written
+  assign available = free & ~complete;
+
   // buffer choice at the first bit
   assign start     = frame_bit_valid && frame_first;
   assign preferred = !buffer;
-  assign chosen    = free[preferred] ? preferred : buffer;
-  assign accept    = free[0] || free[1];
+  assign chosen    = available[preferred] ? preferred : buffer;
+  assign accept    = available[0] || available[1];
   assign drop      = start && !accept;
 
   // position of this bit
@@ -59,10 +63,6 @@ module tmrx_frame_writer (
 
   assign word_end  = frame_bit_valid && active && ((current_count == 5'd31) || frame_last);
   assign frame_end = frame_bit_valid && active && frame_last;
-
-  assign complete[0]        = frame_end && !current_buffer;
-  assign complete[1]        = frame_end && current_buffer;
-  assign complete_last_word = current_word;
 
   // frame state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -100,17 +100,25 @@ module tmrx_frame_writer (
 
   // The SRAM takes the word from the shift register at the next edge, before
   // the following bit can move it, so no separate data register is needed.
+  // The frame is marked complete at that same edge, because a stop or a
+  // reset between the two would leave a complete frame without its last
+  // word.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_enable  <= 1'b0;
       write_address <= 10'd0;
+      complete      <= 2'b00;
     end else begin
       write_enable <= word_end;
       if (word_end) begin
         write_address <= {current_buffer, current_word};
       end
+      complete[0] <= frame_end && !current_buffer;
+      complete[1] <= frame_end && current_buffer;
     end
   end
+
+  assign complete_last_word = write_address[8:0];
 
   assign write_data = shift;
 
