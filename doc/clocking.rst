@@ -584,9 +584,10 @@ clk_nb cycles and a final line of items passed and failed.
 ``make -C tests/clock_switch netlist NETLIST=... CHANNEL=...`` on a netlist.
 
 The results on the RTL are given below. These runs used a stand-in for
-``tmrx_channel`` that only answers register requests, because the channel's CIC decimator does
-not yet elaborate in Icarus (a genvar index in an output port connection).
-The rest of the RTL, the carrier loop included, is the design's own.
+``tmrx_channel`` that only answers register requests, because the channel's
+CIC decimator does not yet elaborate in Icarus (a genvar index in an output
+port connection). The rest of the RTL, the carrier loop included, is the
+design's own.
 
 .. list-table::
    :header-rows: 1
