@@ -339,10 +339,11 @@ The outcome of each reset is given below.
      - Every register returns to its reset value, including the clock select
        (clk_wb). The frame on ``frm_`` is ended (the port is idle in reset)
        and the frames waiting in both buffers of every channel are
-       discarded. The core side keeps running, and its configuration equals
-       the reset values of the registers once the reset has ended, because
-       the host side applies them. A frame being written when the reset
-       starts is completed in its buffer and then discarded.
+       discarded. Every channel's CONTROL.ENABLE returns to 0, so each
+       channel stops, its clk_core logic is held in reset and the frame being
+       written is discarded. The top's core side keeps running, and its
+       configuration equals the reset values of the registers once the reset
+       has ended, because the host side applies them.
    * - Both
      - Everything returns to its reset state.
 

@@ -105,8 +105,8 @@ core side only at an apply. Unlisted bits read as 0.
      - SYNC_COUNT
      - RO, snapshot
      - 0x0
-     - [31:0] sync words found, true and inverted; cleared by the core
-       reset only
+     - [31:0] sync words found, true and inverted. Cleared by the core
+       reset and whenever the channel stops
    * - 0x14
      - COSTAS_FREQ
      - RO, snapshot
