@@ -51,9 +51,10 @@ module tmrx_status_snapshot #(
     end
   end
 
-  // held data, stable until the host side has loaded it
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  // Held data is cleared only by the host reset, because a core reset that
+  // cleared it could change it under a host load already on its way.
+  always_ff @(posedge clk_core or negedge rst_host_seen_n) begin
+    if (!rst_host_seen_n) begin
       held <= '0;
     end else if (capture) begin
       held <= status_core;
