@@ -99,16 +99,16 @@ sample n - 1 edges after stage 1 captured it.
      - Quadrant fold into the right half-plane and micro-rotation 0
      - x, y 22, z 20
    * - 3 to 9
-     - Micro-rotations 1 to 14, two per stage. Stage 9 holds the phase
-       error e and the magnitude
+     - Micro-rotations 1 to 14, two merged per stage. Stage 9 holds the
+       phase error e and the magnitude
      - x, y 22, z 20 (stage 9: e 16, magnitude 16)
    * - 10
-     - Products of the three gain mantissas with e, FM difference,
-       absolute error
-     - 3 x 27, 16, 16, 16
+     - Partial products of the three gain mantissas with e, FM
+       difference, absolute error
+     - 3 x (22 + 21), 16, 16, 16
    * - 11
-     - Products shifted into the three loop terms. Baseband select and
-       lock detector sums
+     - Products completed and shifted into the three loop terms.
+       Baseband select and lock detector sums
      - 27, 35, 43; 16; 2 x 31
    * - 12
      - Frequency word and both integrators. Lock detector results
@@ -161,24 +161,33 @@ extended by 6 guard bits (multiplied by 64) to 22 bits.
 4.2 Micro-rotations
 -------------------
 
-Micro-rotation k (k = 0 to 14) drives y toward 0 as follows, with x and y of
-the same step on the right-hand side.
+Micro-rotation 0 in stage 2 drives y toward 0 exactly. With y >= 0 it gives
+x + y, y - x and z + A(0), and otherwise x - y, y + x and z - A(0).
+
+Stages 3 to 9 each merge two micro-rotations k and j = k + 1 (k = 1, 3, 5,
+..., 13). The first direction d1 is +1 when y >= 0 and -1 otherwise. The
+second direction d2 is +1 when y - d1·(x >> k) >= 0 and -1 otherwise, which
+is the sign that the first micro-rotation would leave. The stage then
+computes the following from its input x, y and z.
 
 .. list-table::
    :header-rows: 1
 
-   * - Condition
-     - x
-     - y
-     - z
-   * - y >= 0
-     - x + (y >> k)
-     - y - (x >> k)
-     - z + A(k)
-   * - y < 0
-     - x - (y >> k)
-     - y + (x >> k)
-     - z - A(k)
+   * - Register
+     - Next value
+   * - x
+     - x + d1·(y >> k) + d2·(y >> j) - d1·d2·(x >> (k + j))
+   * - y
+     - y - d1·(x >> k) - d2·(x >> j) - d1·d2·(y >> (k + j))
+   * - z
+     - z + d1·A(k) + d2·A(j)
+
+This is the product of the two rotations with each shifted term truncated
+on its own, so its gain and its steering equal those of two successive
+micro-rotations. The merged form is chosen for timing. Both values of d2
+are summed in carry-save form while d2 resolves, and d2 then selects one, so
+a stage holds one carry-propagate add and one sign in parallel instead of
+two adds in series. x and y are 22 bits and wrap, and no true value exceeds them.
 
 The angle table A(k) = round(atan(2^-k) / 2π · 2^20) is given below. z is 20
 bits and wraps.
@@ -223,9 +232,7 @@ bits and wraps.
      - 14
      - 10
 
-Each micro-rotation needs the sign of y after a full carry, and one takes
-about 2 ns at the slow corner, so stages 3 to 9 hold two each (stage s holds
-k = 2s - 5 and 2s - 4). The z path and x are off this critical path.
+The z path and the magnitude are off the critical path.
 
 4.3 Phase error and magnitude
 -----------------------------
@@ -261,11 +268,11 @@ gains span the bandwidth range of section 7 with 16-bit fields.
      - SHIFT
      - Right shift S of the product, 0 to 31
 
-Stage 10 forms the products P = M · e (27 bits) for the three gains from the
-mantissas. Stage 11 shifts them into the loop terms with the shifts. The
-product uses the mantissa at edge m + 9 and the shift is taken at edge
-m + 10, so both come from the same apply except for the one sample that
-straddles an apply.
+Stage 10 forms two partial products of each mantissa with e, M[5:0]·e and
+M[10:6]·e. Stage 11 adds them into the product P = M · e (27 bits) and
+shifts it into the loop term. The mantissa is taken at edge m + 9 and the
+shift at edge m + 10, so both come from the same apply except for a sample
+that straddles an apply.
 
 .. list-table::
    :header-rows: 1
@@ -320,10 +327,12 @@ when that valid is 0. Closing the loop therefore starts from FREQ_BASE with
 empty integrators.
 
 Each integrator is a one-cycle loop. Its three inputs (two for INT2) meet in
-one row of carry-save adders ahead of a single 48-bit carry-propagate adder,
-about 3.5 ns at the slow corner. The word's three inputs are added the same
-way. ``freq_word_status`` loads ``dc_freq`` at every edge, one edge after the
-word, so that the status path does not load the port register.
+one row of carry-save adders ahead of a single 48-bit Kogge-Stone
+carry-propagate adder, which closes within the cycle at the slow corner
+where a ripple adder of that width does not. The word's three inputs are
+added the same way. ``freq_word_status`` loads ``dc_freq`` at every edge, one
+edge after the word, so that the status path does not load the port
+register.
 
 7. Loop Bandwidth and Doppler Range
 ===================================
@@ -414,10 +423,12 @@ The gains that the testbench uses are listed below (loop bandwidth 20 kHz).
      - 0x468C
      - 0x1F43
 
-The remaining defaults of the testbench are LOCK_CONFIG.WINDOW = 10 and
-LOCK_THRESHOLD = 0x3000 (67.5 degrees), which lies below the mean absolute
-error of an unlocked loop (90 degrees) and above that of a locked loop with
-PM of up to 1.1 rad.
+The remaining defaults of the testbench are LOCK_CONFIG.WINDOW = 14 and
+LOCK_THRESHOLD = 0x3000 (67.5 degrees). The threshold lies below the mean
+absolute error of an unlocked loop (90 degrees) and above that of a locked
+loop carrying PM of up to 1.1 rad. A window of 2^14 samples (121 us at
+135 MHz) is longer than the beat of a carrier offset of 10 kHz, so a loop
+that is not yet locked does not pass for locked within one window.
 
 8. FM Discriminator and Baseband Select
 =======================================
@@ -434,7 +445,7 @@ it otherwise. ``bb_valid`` is the valid of stage 10 at every edge.
 9. Lock Detector
 ================
 
-The lock detector averages the magnitude and the absolute phase error |e|
+The lock detector averages the magnitude and the absolute phase error ``|e|``
 (unsigned 16 bits, 0 to 32,768) over windows of N = 2^WINDOW valid samples,
 WINDOW being 0 to 15. Stage 11 holds two 31-bit sums and a 15-bit count of
 the samples in the current window. At the valid sample that completes the
@@ -469,24 +480,30 @@ window completes. All three are 0 after reset.
 ``closed_loop`` for the sample vectors and the expected outputs.
 
 The closed-loop figures below were produced by the model at 135 MHz with the
-default gains, amplitude 4,000 LSB and 300,000 samples each. Phase error
-figures are taken over the second half of each run.
+default gains and defaults of section 7.4, amplitude 4,000 LSB and 300,000
+samples each. The lock column gives the sample from which ``lock`` stayed
+high, and the phase error figures are taken over the second half of each run.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
-     - Locked by sample
+     - Lock from sample
      - Phase error mean
      - Phase error rms
    * - 30 kHz offset, 2 MHz/s, noise 400 LSB rms
-     - 100,000
+     - 49,162
      - 0.02 degree
      - 5.8 degrees
    * - -60 kHz offset, -500 kHz/s, no noise
-     - 50,000
+     - 65,546
      - 0.28 degree
      - 1.3 degrees
+   * - 10 kHz offset, 100 kHz/s, PM 1 rad square wave at 1.024 MHz,
+       noise 200 LSB rms
+     - 16,394
+     - 0.01 degree
+     - 57.6 degrees (the modulation)
 
 At 100 Hz the model and a floating-point loop with the same source and delay
 were run over 4,000,000 samples with noise of 3,000 LSB rms per component on
