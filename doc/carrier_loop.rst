@@ -507,5 +507,13 @@ high, and the phase error figures are taken over the second half of each run.
 
 At 100 Hz the model and a floating-point loop with the same source and delay
 were run over 4,000,000 samples with noise of 3,000 LSB rms per component on
-a carrier of 3,000 LSB. Their mean phase errors agreed within 0.8 degree and
+a carrier of 3,000 LSB, 40 Hz off and ramping at 2 kHz/s. Their mean phase errors agreed within 0.8 degree and
 their words within 0.3 Hz in every tenth of the run.
+
+The unit bench ``tb/unit/tmrx_demod_unit_tb.sv`` compares every output of
+``tmrx_demod`` at every edge with vectors from
+``tb/unit/tmrx_demod_vectors.py``. These hold 30,000 cycles of the closed loop
+at the default gains, then 100,000 cycles of random samples (full scale,
+corners and small values) with gaps in ``dc_valid``, random configurations
+with their ``apply_taken`` pulses, and resets. ``tb/unit/run_demod.sh`` builds
+and runs it.
