@@ -48,8 +48,8 @@ def signed(value, bits):
 # CORDIC phase detector
 # ----------------------------------------------------------------------------
 
+# (phase error, magnitude) of one sample, as stages 2 to 9 compute them
 def cordic(i, q):
-    """Return (phase error, magnitude) of one sample, as stages 2 to 9 do."""
     if i < 0:
         x, y, z = -i, -q, 1 << (Z_BITS - 1)
     else:
@@ -93,8 +93,8 @@ def _pack(value):
     return gain_field(mantissa, shift)
 
 
+# register values (loop_kp, loop_ki, loop_kii) for a loop noise bandwidth
 def loop_gains(bandwidth_hz, sample_rate_hz):
-    """Return (loop_kp, loop_ki, loop_kii) for a loop noise bandwidth."""
     omega_t = bandwidth_hz / 0.7845 / sample_rate_hz
     g1 = 2.4 * omega_t
     g2 = 1.1 * omega_t ** 2
@@ -104,8 +104,8 @@ def loop_gains(bandwidth_hz, sample_rate_hz):
             _pack(g3 * 2.0 ** (56 - KII_ALIGN)))
 
 
+# per-sample gains G1, G2, G3 with phase in turns
 def loop_coefficients(loop_kp, loop_ki, loop_kii):
-    """Return the per-sample gains G1, G2, G3 in cycles of phase."""
     return (gain_value(loop_kp, KP_ALIGN) * 2.0 ** -16,
             gain_value(loop_ki, KI_ALIGN) * 2.0 ** -32,
             gain_value(loop_kii, KII_ALIGN) * 2.0 ** -56)
@@ -300,21 +300,18 @@ OUTPUT_NAMES = ("dc_freq", "dc_freq_valid", "bb_data", "bb_valid",
 # Closed loop with the down-converter
 # ----------------------------------------------------------------------------
 
+# The source is amplitude * exp(j*2*pi*phase + j*modulation) plus complex
+# Gaussian noise of noise_rms per component, in LSB of the 14-bit port, with
+# phase = carrier_phase + offset * t + rate * t^2 / 2 in turns. The
+# down-converter multiplies it by exp(-j*2*pi*nco/2^32), rounds and clips to
+# 14 bits. Its NCO adds the word on dc_freq at the edge that ends each cycle,
+# neighbour_delay cycles later when that is nonzero. Every returned list has
+# one entry per cycle m: inputs driven before edge m, outputs after edge m.
 def closed_loop(samples, sample_rate_hz, loop_kp, loop_ki, loop_kii,
                 freq_base=0, loop_close=1, bb_select=0, lock_window=14,
                 lock_threshold=0x3000, amplitude=4000.0, carrier_offset_hz=0.0,
                 doppler_rate_hz_per_s=0.0, carrier_phase=0.0, modulation=None,
                 noise_rms=0.0, seed=1, valid=None, neighbour_delay=0):
-    """Run the block from reset against the down-converter for `samples` cycles.
-
-    The source is amplitude * exp(j*2*pi*(carrier phase in cycles) + j*modulation)
-    plus complex Gaussian noise of noise_rms per component, all in LSB of the
-    14-bit port. The down-converter multiplies it by exp(-j*2*pi*nco/2^32),
-    rounds and clips to 14 bits. Its NCO adds the word on dc_freq at the edge
-    that ends each cycle, and neighbour_delay cycles later when it is nonzero.
-    Every array has one entry per cycle m. Inputs are driven before edge m, and
-    the outputs are those after edge m.
-    """
     time = np.arange(samples) / sample_rate_hz
     phase = carrier_phase + carrier_offset_hz * time + 0.5 * doppler_rate_hz_per_s * time ** 2
     angle = 2.0 * np.pi * phase
