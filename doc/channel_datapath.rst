@@ -105,15 +105,25 @@ N. It is not overridden where the module is instantiated.
 2. Reset and Apply
 ==================
 
-``rst_n`` clears every register of the datapath. ``apply_taken`` restarts
-the datapath: at the edge that ends its cycle, every register except the
-input register and ``sync_count`` returns to its reset value, the Costas
-integrator and word load SC_FREQ, and the bit synchronizer's integrator and
-word load SYMBOL_FREQ. The sample held in the input register in that cycle is
-discarded, and the next valid sample is sample 0. The channel control issues
-an apply after either reset ends, so normal operation always starts from an
-apply. ``sync_count`` keeps counting across applies and is cleared by
-``rst_n`` only.
+``rst_n`` clears every register of the datapath. ``apply_taken`` is
+registered beside the input register, and the registered pulse restarts the
+datapath at the edge that ends the following cycle. The NCO phase, the
+decimation count and tokens, both loops and the frame synchronizer then
+return to their reset values, the Costas integrator and word load SC_FREQ,
+and the bit synchronizer's integrator and word load SYMBOL_FREQ. The samples
+held in the input register in the cycle of ``apply_taken`` and in the cycle
+after it are discarded, and the next valid sample is sample 0. The channel
+control issues an apply after either reset ends, so normal operation always
+starts from an apply. ``sync_count`` keeps counting across applies and is
+cleared by ``rst_n`` only.
+
+The mixer and CIC registers are not cleared at a restart, which saves a gate
+on each of about 1,400 flip-flops. Their old contents add to the integrators
+a polynomial in the sample index of degree below N, which the N combs remove,
+and reach the comb outputs for no more than N + 1 decimated samples. The
+first N + 2 decimated samples after a restart are therefore not passed on
+(section 6.4), and every later one is exactly the value that cleared
+registers would give.
 
 3. Input Register
 =================
@@ -198,11 +208,12 @@ the cosine:
     I0 = floor(X · S / 2^11),   Q0 = floor(X · K / 2^11)
 
 Both are 18 bits signed, and since |X · S| is at most 32768 · 8191 they never
-overflow. Each multiply takes two sample edges. The first edge forms the two
-partial products of X with the unsigned low seven bits S[6:0] and with the
-signed high seven bits S[13:7]. The second adds them,
-floor((X · S[13:7] + floor(X · S[6:0] / 2^7)) / 2^4), which is the same
-value. The sine arm carries the data when the loop is locked, because a
+overflow. Each multiply takes three sample edges, because a 16 x 7 multiply
+alone takes about 6 ns at the slow corner. The first edge forms four
+partial products of X, with S[3:0], S[6:4] and S[9:7] unsigned and with
+S[13:10] signed. The second forms L = floor(X · S[6:0] / 2^7) and
+H = X · S[13:7] from them, and the third gives floor((H + L) / 2^4), which is
+the same value as above. The sine arm carries the data when the loop is locked, because a
 subcarrier d · sin(φ + ψ) gives I0 a low-frequency part of d · cos(ψ) / 2
 and Q0 one of d · sin(ψ) / 2.
 
@@ -241,7 +252,7 @@ sample edge R - 1, and then one every R sample edges.
 ---------
 
 At the token's edge m, the first comb reads the last integrator VN as it
-stood before that edge, which holds the samples up to x(m - N - 3). The N
+stood before that edge, which holds the samples up to x(m - N - 4). The N
 combs have a differential delay of one decimated sample:
 
     Uj = U(j-1) - Dj,   Dj = U(j-1),   modulo 2^B,   with U0 = VN
@@ -261,7 +272,8 @@ rounding half up and saturated to 16 bits:
 The first edge (m + N + 2) registers floor(2·UN / 2^s) in B + 1 bits, and the
 second (m + N + 3) adds its last bit to the rest and saturates, so that only
 a 16-bit increment remains in the last stage. The Q arm is treated the same
-way. The DC gain of the decimator is R^N / 2^s. With the mixer's 1/2, a
+way. The pair (I, Q) goes on to the Costas loop and the bit synchronizer
+from the (N + 3)th token after a restart on (section 2). The DC gain of the decimator is R^N / 2^s. With the mixer's 1/2, a
 subcarrier of amplitude A gives I = A · 8191 / 2^12 · R^N / 2^s when locked.
 
 7. Costas Loop
@@ -388,7 +400,11 @@ at decimated edge d = m + N + 3 the updates are as listed below.
        BITSYNC_FREQ at d + 8
 
 The next token comes at d + R or later, and the load at d + 2R + 1 or later,
-so every step is done before the value it feeds is read.
+so every step is done before the value it feeds is read. Should the loop
+drive w to 2^31 or more, two symbol starts can fall on consecutive tokens.
+The load at token j then takes the pending word of the latest start k whose
+result was written in time, which is the latest k with (j - k) · R of at
+least 7.
 
 9. Frame Synchronizer
 =====================
@@ -441,14 +457,16 @@ For a bit token at edge d + 3 the updates are as listed below.
    * - d + 5
      - t and i
    * - d + 6
-     - Match, SYNC_COUNT, POLARITY, FRAME_LOCK, frame state
+     - Match, POLARITY, FRAME_LOCK, frame state
 
-The next bit comes at d + 2R + 3 or later.
+SYNC_COUNT is incremented in the clock cycle after edge d + 6, so it stands
+after sample edge d + 7. The one-cycle delay keeps the sample enable out of
+its carry chain. The next bit comes at d + 2R + 3 or later.
 
 10. Latency
 ===========
 
-A token at sample edge m comes from the samples up to x(m - N - 3). Its
+A token at sample edge m comes from the samples up to x(m - N - 4). Its
 frame bit, if any, is visible in the clock cycle after sample edge m + N + 7.
 Its Costas correction first advances the NCO at sample edge m + N + 9. In
 clock cycles these figures are reached only while ``bb_valid`` stays high,
@@ -511,8 +529,8 @@ The results of both cases over 300,000 samples are listed below. The
 subcarriers are 40 ppm (single) and up to 45 ppm (four channels) away from
 SC_FREQ, the bit rates up to 30 ppm away from SYMBOL_FREQ, and white phase
 noise of 0.05 rad is added. Every frame after the first sync word was
-received whole, and the Costas integrator ended within 0.01% of the true
-subcarrier word.
+received whole, and the Costas integrator, averaged over the second half of
+each run, was within 0.005% of the true subcarrier word.
 
 .. list-table::
    :header-rows: 1
@@ -528,24 +546,24 @@ subcarrier word.
      - 65
      - 0
    * - Channel 0, 8.44 MHz
+     - 57
+     - 57
      - 58
-     - 58
-     - 59
      - 0
    * - Channel 1, 25.31 MHz
+     - 47
+     - 47
      - 48
-     - 48
-     - 49
      - 0
    * - Channel 2, 42.19 MHz
+     - 40
+     - 40
      - 41
-     - 41
-     - 42
      - 1
    * - Channel 3, 59.06 MHz
+     - 35
+     - 35
      - 36
-     - 36
-     - 37
      - 0
 
 The last sync word of each four-channel run starts a frame that the run
@@ -559,7 +577,8 @@ bit rate 2% away from SYMBOL_FREQ, the same check fails.
 steps once per sample edge and reports each frame bit with the sample edge
 after which it is visible, and the status outputs as they stand after each
 edge. Run as a script, it generates the signals of section 11 and checks the
-frames, which takes about 8 s for the five channels.
+frames, which takes about 5 s for the five channels. With
+``--sine-table`` it writes ``rtl/tmrx_sine_table.sv``.
 
 .. list-table::
    :header-rows: 1
@@ -577,3 +596,106 @@ frames, which takes about 8 s for the five channels.
    * - ``sync_count``, ``polarity``, ``frame_lock``, ``costas_freq``,
        ``bitsync_freq``
      - Status after the last edge
+
+13. Implementation
+==================
+
+The RTL is ``rtl/tmrx_channel_dsp.sv`` with one module per unit, listed
+below with its size at N = 4. The figures come from Yosys (``read_slang``,
+``synth -flatten``, ``dfflibmap`` and ``abc`` on the slow-corner Liberty,
+1.08 V and 125 C), before scan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Content
+     - Cells
+     - Flip-flops
+   * - ``tmrx_subcarrier_nco``
+     - Phase accumulator, two ``tmrx_sine_table`` lookups
+     - 1,214
+     - 61
+   * - ``tmrx_mixer``
+     - Partial products, pair sums, final sum
+     - 3,469
+     - 274
+   * - ``tmrx_cic_decimator``
+     - ``tmrx_cic_integrator``, ``tmrx_cic_comb``, ``tmrx_cic_output``
+     - 8,925
+     - 1,389
+   * - ``tmrx_costas_loop``
+     - Phase detector, ``tmrx_loop_filter``
+     - 1,613
+     - 233
+   * - ``tmrx_bit_synchronizer``
+     - Symbol NCO, sums, decision, ``tmrx_loop_filter``
+     - 2,737
+     - 418
+   * - ``tmrx_frame_synchronizer``
+     - Sync word search, frame count, outputs
+     - 805
+     - 106
+
+The whole module was also placed alone in OpenROAD (global placement at 55%
+utilization, ``repair_design`` and ``repair_timing``, wires estimated on
+Metal3) and timed with an ideal clock of 7.407 ns, 0.222 ns of uncertainty
+and derates of 5%. The held configuration inputs arrive 0.5 ns after the
+clock and the other inputs at 40% of the period. The results for each CIC
+order are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CIC_STAGES
+     - Integrator width
+     - Cells after synthesis
+     - Flip-flops
+     - Instances after placement
+     - Worst setup slack
+   * - 3
+     - 42
+     - 15,748
+     - 2,026
+     - 17,360
+     - met
+   * - 4
+     - 50
+     - 18,795
+     - 2,495
+     - 20,689
+     - -0.04 ns
+   * - 5
+     - 58
+     - 22,411
+     - 3,060
+     - 24,626
+     - met
+
+The worst path at N = 4 runs from the mixer's input register through its
+fan-out buffers and a 16 x 4 partial product. The next ones carry the
+sample enable through its buffer tree (about 2 ns) into the comb segment
+enables. Each integrator, phase accumulator and loop-filter segment adds at
+most 20 bits. The datapath is larger than the plan's share of a channel,
+because the CIC alone holds 1,389 flip-flops at N = 4, each with its enable
+multiplexer.
+
+14. Verification
+================
+
+The RTL was compared with the model in Verilator for N = 3, 4 and 5, over
+seven runs of 23,000 samples each. Every run first applies one
+configuration, sends 3,000 random samples, and applies the configuration
+under test, so that the mixer and CIC hold old data at the restart. The
+frame bits (value, first, last and the sample edge) and the status outputs
+every 101 sample edges were identical in all 21 runs. The runs cover
+continuous and gapped ``bb_valid`` (70% and 80% valid), a masked sync word
+with FRAME_WORDS = 0x201, random samples at the largest loop gains
+(including symbol words of 2^31 and more), R = 9, R = 38 with a symbol NCO
+of 256 samples per symbol and R = 256 with OUTPUT_SHIFT = 0. The comparison
+failed, as it should, with the Costas word delayed by one edge in the model,
+and with the restart's flush shortened to N - 3 decimated samples in both.
+
+Not checked: the status outputs between the sampled edges, the case of two
+symbol starts on consecutive tokens with R of 7 or more, scan insertion,
+clock tree and routing, and the hold and fast-corner timing.

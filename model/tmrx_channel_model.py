@@ -41,7 +41,9 @@ FRAME_BIT_DELAY = 7
 WORD_LOW_DELAY = 8
 WORD_HIGH_DELAY = 9
 FRAME_STATUS_DELAY = 9
+SYNC_COUNT_DELAY = 10
 BITSYNC_STATUS_DELAY = 11
+PENDING_WORD_DELAY = 7
 
 DEFAULT_CONFIG = {
     "sc_freq": 0x40000000,
@@ -110,6 +112,8 @@ class ChannelModel:
         self.cosine = 0
         self.product_i = 0
         self.product_q = 0
+        self.partial_i = 0
+        self.partial_q = 0
         self.mix_i = 0
         self.mix_q = 0
 
@@ -119,6 +123,7 @@ class ChannelModel:
         self.comb_i = [0] * n
         self.comb_q = [0] * n
         self.count = 0
+        self.filled = 0
 
         # costas loop
         self.costas_integrator = (c["sc_freq"] & MASK32) << LOOP_FRACTION_BITS
@@ -127,7 +132,8 @@ class ChannelModel:
         # bit synchronizer
         self.symbol_phase = 0
         self.symbol_word = c["symbol_freq"] & MASK32
-        self.pending_word = c["symbol_freq"] & MASK32
+        self.decimated_index = 0
+        self.pending_words = [(-8, c["symbol_freq"] & MASK32)]
         self.start_history = 0
         self.inphase_sum = 0
         self.midphase_sum = 0
@@ -183,6 +189,8 @@ class ChannelModel:
         cosine = self.cosine
         product_i = self.product_i
         product_q = self.product_q
+        partial_i = self.partial_i
+        partial_q = self.partial_q
         mix_i = self.mix_i
         mix_q = self.mix_q
         integrator_i = self.integrator_i
@@ -211,8 +219,10 @@ class ChannelModel:
             integrator_q[0] = (integrator_q[0] + mix_q) & mask
 
             # mixer
-            mix_i = product_i >> MIXER_SHIFT
-            mix_q = product_q >> MIXER_SHIFT
+            mix_i = partial_i >> MIXER_SHIFT
+            mix_q = partial_q >> MIXER_SHIFT
+            partial_i = product_i
+            partial_q = product_q
             product_i = sample * sine
             product_q = sample * cosine
 
@@ -238,9 +248,10 @@ class ChannelModel:
                     word_high = item[2]
                     self.costas_freq = item[3]
                 elif kind == 3:
-                    self.sync_count = item[2]
                     self.polarity = item[3]
                     self.frame_lock = item[4]
+                elif kind == 5:
+                    self.sync_count = item[2]
                 else:
                     self.bitsync_freq = item[2]
 
@@ -257,6 +268,8 @@ class ChannelModel:
         self.cosine = cosine
         self.product_i = product_i
         self.product_q = product_q
+        self.partial_i = partial_i
+        self.partial_q = partial_q
         self.mix_i = mix_i
         self.mix_q = mix_q
         self.count = count
@@ -289,6 +302,11 @@ class ChannelModel:
         out_i = -32768 if out_i < -32768 else (32767 if out_i > 32767 else out_i)
         out_q = -32768 if out_q < -32768 else (32767 if out_q > 32767 else out_q)
 
+        # The first outputs after an apply are dropped while the combs fill
+        if self.filled < n_stages + 2:
+            self.filled += 1
+            return
+
         # costas loop
         error = -out_q if out_i < 0 else out_q
         integrator = (self.costas_integrator + (error << costas_ki)) & MASK48
@@ -302,8 +320,10 @@ class ChannelModel:
         middle = (not start) and (self.symbol_phase >> 31) == 0 and (phase >> 31) == 1
         self.symbol_phase = phase
         history = self.start_history
+        token = self.decimated_index
+        self.decimated_index = token + 1
         if history & 2:
-            self.symbol_word = self.pending_word
+            self.symbol_word = self._visible_word(token, max(self.config["cic_decimation_m1"] & 0xFF, 3) + 1)
         self.start_history = ((history << 1) | start) & 3
 
         frame_item = None
@@ -322,7 +342,8 @@ class ChannelModel:
             self.inphase_sum = out_i & MASK24
             integrator_b = (self.bitsync_integrator + (timing_error << bitsync_ki)) & MASK48
             self.bitsync_integrator = integrator_b
-            self.pending_word = ((integrator_b + (timing_error << bitsync_kp)) & MASK48) >> LOOP_FRACTION_BITS
+            word_b = ((integrator_b + (timing_error << bitsync_kp)) & MASK48) >> LOOP_FRACTION_BITS
+            self.pending_words = [self.pending_words[-1], (token, word_b)]
             bitsync_item = (edge + n_stages + BITSYNC_STATUS_DELAY, 4, integrator_b >> LOOP_FRACTION_BITS)
             frame_item, status_item = self._frame_bit(edge, bit, sync_word, sync_mask, threshold, frame_bits)
         else:
@@ -340,8 +361,18 @@ class ChannelModel:
         pending.append((edge + n_stages + WORD_HIGH_DELAY, 2, word >> 16, integrator >> LOOP_FRACTION_BITS))
         if status_item is not None:
             pending.append(status_item)
+            pending.append((edge + n_stages + SYNC_COUNT_DELAY, 5, self.found))
         if bitsync_item is not None:
             pending.append(bitsync_item)
+
+    def _visible_word(self, token, decimation):
+        # The pending word of a symbol start at token k is written 7 sample
+        # edges after that token. Only a word of 2^31 or more lets two starts
+        # come on consecutive tokens and makes the choice matter.
+        for start_token, word in reversed(self.pending_words):
+            if (token - start_token) * decimation >= PENDING_WORD_DELAY:
+                return word
+        return self.pending_words[0][1]
 
     def _frame_bit(self, edge, bit, sync_word, sync_mask, threshold, frame_bits):
         n_stages = self.cic_stages
@@ -441,9 +472,14 @@ def matched_frames(received, sent):
 
 
 def check_channel(name, model, samples, sent, minimum, subcarrier_hz):
-    events = model.run(samples)
+    events = []
     tracked = round(subcarrier_hz / SAMPLE_RATE * 2.0 ** 32)
-    costas_error = (model.costas_freq - tracked + (1 << 31)) % (1 << 32) - (1 << 31)
+    errors = []
+    chunk = 5000
+    for start in range(0, len(samples), chunk):
+        events += model.run(samples[start:start + chunk])
+        errors.append((model.costas_freq - tracked + (1 << 31)) % (1 << 32) - (1 << 31))
+    costas_error = round(sum(errors[len(errors) // 2:]) / len(errors[len(errors) // 2:]))
     received = collect_frames(events)
     matches = matched_frames(received, sent)
     good = sum(1 for k in matches if k >= 0)
@@ -453,7 +489,7 @@ def check_channel(name, model, samples, sent, minimum, subcarrier_hz):
     passed = good >= minimum and in_order and all(k >= 0 for k in after_lock)
     passed = passed and abs(costas_error) < tracked >> 12
     print("%-10s frames %3d good %3d first good %2d in order %s polarity %d lock %d sync %3d "
-          "costas 0x%08x (%+d) bitsync 0x%08x %s"
+          "costas 0x%08x (mean error %+d) bitsync 0x%08x %s"
           % (name, len(received), good, first_good, in_order, model.polarity, model.frame_lock,
              model.sync_count, model.costas_freq, costas_error, model.bitsync_freq,
              "PASS" if passed else "FAIL"))
@@ -493,7 +529,39 @@ def four_channels(count=300000, seed=2):
     return passed
 
 
+# ----------------------------------------------------------------------------
+# Sine table RTL
+# ----------------------------------------------------------------------------
+
+def sine_table_rtl():
+    lines = [
+        "// Generated by model/tmrx_channel_model.py --sine-table; do not edit",
+        "// " + "=" * 76,
+        "// tmrx_sine_table.sv : quarter-wave sine table, 256 entries",
+        "// " + "=" * 76,
+        "module tmrx_sine_table (",
+        "  input  logic [7:0]  index,",
+        "  output logic [12:0] value",
+        ");",
+        "",
+        "  always_comb begin",
+        "    case (index)",
+    ]
+    for k, v in enumerate(TABLE):
+        lines.append("      8'd%-3d : value = 13'd%d;" % (k, v))
+    lines += [
+        "    endcase",
+        "  end",
+        "",
+        "endmodule",
+    ]
+    return "\n".join(lines) + "\n"
+
+
 if __name__ == "__main__":
+    if sys.argv[1:] == ["--sine-table"]:
+        sys.stdout.write(sine_table_rtl())
+        sys.exit(0)
     ok = single_channel()
     ok &= four_channels()
     print("MODEL PASS" if ok else "MODEL FAIL")
