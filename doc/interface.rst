@@ -277,9 +277,11 @@ marks the last word of each frame with ``fo_last``.
 5. Timing at the Ports
 ======================
 
-The carrier loop latency is 12 clk_core cycles from a sample's capture edge
-at ``dc_i`` and ``dc_q`` to the edge at which its frequency word is launched
-on ``dc_freq``. The limit is 13 cycles.
+The carrier loop holds 12 register stages from the sample pins to the
+frequency-word pins, so the latency is 12 clk_core cycles pin to pin. A
+sample captured at edge m leaves its frequency word on ``dc_freq`` from
+edge m+11, and the neighbour first applies it to the sample that it drives
+after edge m+12. The limit is 13 cycles.
 
 Port budgets are counted from the mean clock arrival at the block's port
 registers. The west neighbour's flops are clocked at the block's clk_core
