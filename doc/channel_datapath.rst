@@ -209,13 +209,13 @@ the cosine:
 
 Both are 18 bits signed, and since |X · S| is at most 32768 · 8191 they never
 overflow. Each multiply takes three sample edges, because a 16 x 7 multiply
-alone takes about 6 ns at the slow corner. The first edge forms four
-partial products of X, with S[3:0], S[6:4] and S[9:7] unsigned and with
-S[13:10] signed. The second forms L = floor(X · S[6:0] / 2^7) and
-H = X · S[13:7] from them, and the third gives floor((H + L) / 2^4), which is
-the same value as above. The sine arm carries the data when the loop is locked, because a
-subcarrier d · sin(φ + ψ) gives I0 a low-frequency part of d · cos(ψ) / 2
-and Q0 one of d · sin(ψ) / 2.
+alone takes about 6 ns at the slow corner. The first edge forms four partial
+products of X, with S[3:0], S[6:4] and S[9:7] unsigned and with S[13:10]
+signed. The second forms L = floor(X · S[6:0] / 2^7) and H = X · S[13:7] from
+them, and the third gives floor((H + L) / 2^4), which is the same value as
+above. The sine arm carries the data when the loop is locked, because a
+subcarrier d · sin(φ + ψ) gives I0 a low-frequency part of d · cos(ψ) / 2 and
+Q0 one of d · sin(ψ) / 2.
 
 6. CIC Decimator
 ================
@@ -272,9 +272,10 @@ rounding half up and saturated to 16 bits:
 The first edge (m + N + 2) registers floor(2·UN / 2^s) in B + 1 bits, and the
 second (m + N + 3) adds its last bit to the rest and saturates, so that only
 a 16-bit increment remains in the last stage. The Q arm is treated the same
-way. The pair (I, Q) goes on to the Costas loop and the bit synchronizer
-from the (N + 3)th token after a restart on (section 2). The DC gain of the decimator is R^N / 2^s. With the mixer's 1/2, a
-subcarrier of amplitude A gives I = A · 8191 / 2^12 · R^N / 2^s when locked.
+way. The pair (I, Q) goes on to the Costas loop and the bit synchronizer from
+the (N + 3)th token after a restart on (section 2). The DC gain of the
+decimator is R^N / 2^s. With the mixer's 1/2, a subcarrier of amplitude A
+gives I = A · 8191 / 2^12 · R^N / 2^s when locked.
 
 7. Costas Loop
 ==============
