@@ -49,7 +49,7 @@ top-env     = LEVEL=tmrx LEVEL_DIR=$(TOP) HARDENED=tmrx_channel \
 CHANNEL_SDC := $(wildcard constraints/tmrx_channel_*.sdc)
 TOP_SDC     := $(filter-out $(CHANNEL_SDC),$(wildcard constraints/tmrx_*.sdc))
 
-.PHONY: all channel top channel-synth channel-floorplan channel-scan channel-pdn channel-place \
+.PHONY: all channel top check channel-synth channel-floorplan channel-scan channel-pdn channel-place \
         channel-abstract top-synth top-floorplan top-scan top-pdn top-place check early clean FORCE
 all: channel top
 channel: channel-abstract
@@ -133,5 +133,17 @@ $(TOP)/place.stamp: FORCE
 $(TOP)/placed.odb: $(TOP)/place.stamp $(TOP)/pdn.odb
 	$(top-env) START_ODB=$(TOP)/pdn.odb SDC=constraints/tmrx_wideband.sdc \
 	  $(OPENROAD) -log $(TOP)/place.log $(FLOW_DIR)/place.tcl
+
+# ----------------------------------------------------------------------------
+# checks of the placed levels against the floorplan, scan and constraints
+# ----------------------------------------------------------------------------
+.PHONY: check-channel check-top
+check: check-channel check-top
+
+check-channel: $(CHANNEL)/placed.odb
+	$(channel-env) ODB=$< $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl
+
+check-top: $(TOP)/placed.odb
+	$(top-env) ODB=$< $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl
 
 FORCE:

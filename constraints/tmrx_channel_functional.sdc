@@ -41,4 +41,16 @@ set_input_delay  {*}$host_outside -min 0.0 $host_inputs
 set_output_delay {*}$host_outside -max [expr {0.50 * $host_period}] $host_outputs
 set_output_delay {*}$host_outside -min 0.0 $host_outputs
 
+# The flow stitches chain 0 through the clk_core registers and chain 1
+# through the clk_host registers. Outside shift the scan ports are timed on
+# those clocks, at half the period, like ordinary ports.
+set_input_delay  {*}$core_outside -max [expr {0.50 * $core_period}] [get_ports {scan_in[0]}]
+set_input_delay  {*}$core_outside -min 0.0 [get_ports {scan_in[0]}]
+set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] [get_ports {scan_out[0]}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[0]}]
+set_input_delay  {*}$host_outside -max [expr {0.50 * $host_period}] [get_ports {scan_in[1]}]
+set_input_delay  {*}$host_outside -min 0.0 [get_ports {scan_in[1]}]
+set_output_delay {*}$host_outside -max [expr {0.50 * $host_period}] [get_ports {scan_out[1]}]
+set_output_delay {*}$host_outside -min 0.0 [get_ports {scan_out[1]}]
+
 source constraints/tmrx_channel_crossings.sdc

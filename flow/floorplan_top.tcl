@@ -39,6 +39,10 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
+# Signals route on Metal2 to TopMetal1. TopMetal2 carries the top's power.
+$block setMinRoutingLayer [[[ord::get_db_tech] findLayer Metal2] getRoutingLevel]
+$block setMaxRoutingLayer [[[ord::get_db_tech] findLayer TopMetal1] getRoutingLevel]
+
 # ----------------------------------------------------------------------------
 # channels
 # ----------------------------------------------------------------------------

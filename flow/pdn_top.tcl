@@ -29,6 +29,27 @@ add_pdn_connect -grid channel -layers {TopMetal1 TopMetal2}
 
 pdngen
 
+# pdngen also makes pins of the rails and straps that end on the die edge.
+# The supply pins are rebuilt from the TopMetal2 shapes alone.
+foreach net {VDD VSS} {
+  set term  [$block findBTerm $net]
+  set boxes {}
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    odb::dbBPin_destroy $pin
+  }
+  set pin   [odb::dbBPin_create $term]
+  set layer [[ord::get_db_tech] findLayer TopMetal2]
+  foreach box $boxes {
+    odb::dbBox_create $pin $layer {*}$box
+  }
+  $pin setPlacementStatus FIRM
+}
+
 set unconnected 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {

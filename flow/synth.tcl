@@ -29,7 +29,6 @@ hierarchy -check -top $top
 # coarse synthesis
 synth -flatten -run :fine
 opt -purge
-share -aggressive
 opt_clean
 
 # fine synthesis and clock gates

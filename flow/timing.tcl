@@ -33,7 +33,9 @@ proc report_placed {file} {
   puts $out [format "%-24s %12.3f" utilization [expr {($area + $macro_area) / $core_area}]]
   close $out
   puts [read [open $file]]
-  report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -fields {slew cap fanout} \
-    -digits 3 > [file rootname $file]_paths.txt
+  report_checks -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 3 > [file rootname $file]_paths.txt
+  report_checks -path_delay max -sort_by_slack -group_path_count 200 -format end \
+    > [file rootname $file]_endpoints.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > [file rootname $file]_drv.txt
 }
