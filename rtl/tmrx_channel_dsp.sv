@@ -2,7 +2,7 @@
 // tmrx_channel_dsp.sv : channel datapath from baseband to frame bits
 // ============================================================================
 module tmrx_channel_dsp #(
-  parameter int CIC_STAGES = 4
+  parameter int CIC_STAGES = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -78,13 +78,24 @@ module tmrx_cic_decimator #(
 
   // integrators
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_integrator
+    logic [WIDTH-1:0] previous_i;
+    logic [WIDTH-1:0] previous_q;
+
+    if (stage == 0) begin : g_first
+      assign previous_i = addend_i;
+      assign previous_q = addend_q;
+    end else begin : g_next
+      assign previous_i = integral_i[stage - 1];
+      assign previous_q = integral_q[stage - 1];
+    end
+
     tmrx_cic_integrator #(
       .WIDTH (WIDTH)
     ) u_integrator_i (
       .clk     (clk),
       .rst_n   (rst_n),
       .enable  (enable),
-      .addend  ((stage == 0) ? addend_i : integral_i[(stage == 0) ? 0 : stage - 1]),
+      .addend  (previous_i),
       .total   (integral_i[stage])
     );
 
@@ -94,13 +105,24 @@ module tmrx_cic_decimator #(
       .clk     (clk),
       .rst_n   (rst_n),
       .enable  (enable),
-      .addend  ((stage == 0) ? addend_q : integral_q[(stage == 0) ? 0 : stage - 1]),
+      .addend  (previous_q),
       .total   (integral_q[stage])
     );
   end
 
   // combs
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_comb
+    logic [WIDTH-1:0] previous_i;
+    logic [WIDTH-1:0] previous_q;
+
+    if (stage == 0) begin : g_first
+      assign previous_i = integral_i[STAGES-1];
+      assign previous_q = integral_q[STAGES-1];
+    end else begin : g_next
+      assign previous_i = comb_i[stage - 1];
+      assign previous_q = comb_q[stage - 1];
+    end
+
     tmrx_cic_comb #(
       .WIDTH (WIDTH)
     ) u_comb_i (
@@ -108,7 +130,7 @@ module tmrx_cic_decimator #(
       .rst_n      (rst_n),
       .enable     (enable),
       .token      (token[stage +: 3]),
-      .value      ((stage == 0) ? integral_i[STAGES-1] : comb_i[(stage == 0) ? 0 : stage - 1]),
+      .value      (previous_i),
       .difference (comb_i[stage])
     );
 
@@ -119,7 +141,7 @@ module tmrx_cic_decimator #(
       .rst_n      (rst_n),
       .enable     (enable),
       .token      (token[stage +: 3]),
-      .value      ((stage == 0) ? integral_q[STAGES-1] : comb_q[(stage == 0) ? 0 : stage - 1]),
+      .value      (previous_q),
       .difference (comb_q[stage])
     );
   end
