@@ -38,3 +38,44 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace plain ones after the floorplan and the chains are stitched in the flow"
+
+# ----------------------------------------------------------------------------
+# port budgets of the channel, from the top's timing budgets
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 20.0
+
+# baseband on clk_core: 40% of the period outside the channel
+[[timing.port]]
+name      = "bb_*"
+modes     = ["wideband", "narrowband"]
+input_pct = [0.0, 40.0]
+
+# frames and registers on clk_host: 50%
+[[timing.port]]
+name       = "fo_*"
+modes      = ["wideband", "narrowband"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name       = "cr_*"
+modes      = ["wideband", "narrowband"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# scan chains outside shift, on the clock of their registers: 50%
+[[timing.port]]
+name       = "scan_*"
+modes      = ["wideband", "narrowband"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# every port in shift, on clk_scan: 50%
+[[timing.port]]
+name       = "*"
+modes      = ["scan_shift"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
