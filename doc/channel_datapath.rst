@@ -99,8 +99,10 @@ from the channel registers and change only at an apply.
      - 32
      - Costas and bit synchronizer integrators in NCO word units
 
-The parameter ``CIC_STAGES`` (default 4, accepted 3 to 5) sets the CIC order
-N. It is not overridden where the module is instantiated.
+The parameter ``CIC_STAGES`` (default 3, accepted 3 to 5) sets the CIC order
+N. It is not overridden where the module is instantiated. It is set to 3,
+the order that brings the channel nearest its planned 16,000 cells, because
+the first synthesis of the whole channel gave 21,873 cells with 4.
 
 2. Reset and Apply
 ==================
@@ -586,7 +588,7 @@ frames, which takes about 5 s for the five channels. With
 
    * - Call
      - Result
-   * - ``ChannelModel(cic_stages=4, **config)``
+   * - ``ChannelModel(cic_stages=3, **config)``
      - The datapath right after an apply, configured by port name
    * - ``apply(**config)``
      - Restart with a new configuration, keeping ``sync_count``

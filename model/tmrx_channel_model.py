@@ -83,7 +83,7 @@ SINE, COSINE = quadrant_tables()
 
 class ChannelModel:
 
-    def __init__(self, cic_stages=4, **config):
+    def __init__(self, cic_stages=3, **config):
         if not 3 <= cic_stages <= 5:
             raise ValueError("CIC_STAGES must be 3 to 5")
         self.cic_stages = cic_stages
