@@ -79,3 +79,47 @@ name       = "*"
 modes      = ["scan_shift"]
 input_pct  = [0.0, 50.0]
 output_pct = [0.0, 50.0]
+
+# ----------------------------------------------------------------------------
+# crossings, as the Channel Control document lists them
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["control_enable", "running", "g_ownership[*].u_ownership.busy", "g_ownership[*].u_ownership.full",
+          "u_apply.request_toggle", "u_apply.acknowledge_toggle",
+          "u_snapshot.capture_toggle", "u_snapshot.acknowledge_toggle"]
+reason = "single-bit levels and toggles, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["host_bitsync_ki_shift", "host_bitsync_kp_shift", "host_cic_decimation_m1", "host_cic_shift",
+          "host_costas_ki_shift", "host_costas_kp_shift", "host_frame_words", "host_sc_freq",
+          "host_symbol_freq", "host_sync_mask", "host_sync_threshold", "host_sync_word"]
+to     = ["config_core"]
+reason = "applied fields, held on clk_host and loaded on clk_core under the synchronized apply toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_snapshot.held"]
+to     = ["status_host"]
+reason = "status held on clk_core and loaded on clk_host under the synchronized snapshot toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["g_ownership[*].u_ownership.last_word"]
+to     = ["u_reader.last_address"]
+reason = "last word address held while the buffer is full, read under the synchronized full level"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_reset.stage_1", "u_core_reset.stage_2"]
+modes  = ["wideband", "narrowband"]
+reason = "raw core reset into its synchronizer on the ungated clk_core"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_host_n"]
+to     = ["u_host_reset.stage_1", "u_host_reset.stage_2", "u_host_reset_core.stage_1", "u_host_reset_core.stage_2"]
+modes  = ["wideband", "narrowband"]
+reason = "raw host reset into its synchronizers on clk_host and, as the handover reset, on clk_core"
