@@ -495,8 +495,8 @@ signal is a BPSK subcarrier phase-modulated onto the carrier with an index of
      - 0x40000000
      - 33.75 MHz at 135 MHz
    * - CIC
-     - 0x0903
-     - R = 4, OUTPUT_SHIFT = 9
+     - 0x0703
+     - R = 4, OUTPUT_SHIFT = 7
    * - COSTAS
      - 0x1218
      - KP_SHIFT = 24, KI_SHIFT = 18
@@ -525,7 +525,7 @@ Four channels can share one baseband when their subcarriers are odd
 multiples of 8.4375 MHz (SC_FREQ = (2k + 1) · 2^27). At R = 8 every sum and
 difference of two subcarriers then falls on a zero of the decimator. The
 model runs such a case with four BPSK subcarriers of 0.5 rad each at 4.22
-Mbit/s (32 core cycles per bit), CIC = 0x0D07, COSTAS = 0x1218 and BITSYNC =
+Mbit/s (32 core cycles per bit), CIC = 0x0A07, COSTAS = 0x1218 and BITSYNC =
 0x0F17, and frames of 4 to 7 words.
 
 The results of both cases over 300,000 samples are listed below. The

@@ -48,7 +48,7 @@ PENDING_WORD_DELAY = 7
 DEFAULT_CONFIG = {
     "sc_freq": 0x40000000,
     "cic_decimation_m1": 3,
-    "cic_shift": 9,
+    "cic_shift": 7,
     "costas_kp_shift": 24,
     "costas_ki_shift": 18,
     "symbol_freq": 0x40000000,
@@ -513,7 +513,7 @@ def four_channels(count=300000, seed=2):
     channels = []
     for k in range(4):
         subcarrier_word = (2 * k + 1) << 27
-        config = dict(DEFAULT_CONFIG, sc_freq=subcarrier_word, cic_decimation_m1=7, cic_shift=13,
+        config = dict(DEFAULT_CONFIG, sc_freq=subcarrier_word, cic_decimation_m1=7, cic_shift=10,
                       bitsync_kp_shift=23, bitsync_ki_shift=15,
                       frame_words=4 + k)
         sent = random_frames(200, config["frame_words"], rng)
