@@ -137,7 +137,11 @@ $(TOP)/placed.odb: $(TOP)/place.stamp $(TOP)/pdn.odb
 # ----------------------------------------------------------------------------
 # checks of the placed levels against the floorplan, scan and constraints
 # ----------------------------------------------------------------------------
-.PHONY: check-channel check-top
+.PHONY: check-channel check-top images
+images: $(CHANNEL)/placed.odb $(TOP)/placed.odb
+	$(channel-env) START_ODB=$(CHANNEL)/placed.odb $(OPENROAD) $(FLOW_DIR)/image.tcl
+	$(top-env) START_ODB=$(TOP)/placed.odb $(OPENROAD) $(FLOW_DIR)/image.tcl
+
 check: check-channel check-top
 
 check-channel: $(CHANNEL)/placed.odb

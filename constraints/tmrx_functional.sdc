@@ -78,17 +78,22 @@ set_input_delay  {*}$host_outside -min 0.0 $register_inputs
 set_output_delay {*}$host_outside -max [expr {0.40 * $host_period}] $register_outputs
 set_output_delay {*}$host_outside -min 0.0 $register_outputs
 
-# Even chains run through clk_core registers and odd chains end on clk_host
-# registers, in the top and in each channel. Outside shift the scan ports
+# The flow stitches every even chain through clk_core registers and every
+# odd chain to end on clk_host registers, in the top and in each channel.
+# The top's chain 1 starts on clk_wb registers. Outside shift the scan ports
 # are timed on those clocks, at half the period, like ordinary ports.
+set wb_outside        [at_mean_arrival clk_wb]
 set core_scan_inputs  [get_ports {scan_in[0] scan_in[2] scan_in[4] scan_in[6] scan_in[8]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[2] scan_out[4] scan_out[6] scan_out[8]}]
-set host_scan_inputs  [get_ports {scan_in[1] scan_in[3] scan_in[5] scan_in[7] scan_in[9]}]
+set wb_scan_inputs    [get_ports {scan_in[1]}]
+set host_scan_inputs  [get_ports {scan_in[3] scan_in[5] scan_in[7] scan_in[9]}]
 set host_scan_outputs [get_ports {scan_out[1] scan_out[3] scan_out[5] scan_out[7] scan_out[9]}]
 set_input_delay  {*}$core_outside -max [expr {0.50 * $core_period}] $core_scan_inputs
 set_input_delay  {*}$core_outside -min 0.0 $core_scan_inputs
 set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] $core_scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
+set_input_delay  {*}$wb_outside -max [expr {0.50 * $wb_period}] $wb_scan_inputs
+set_input_delay  {*}$wb_outside -min 0.0 $wb_scan_inputs
 set_input_delay  {*}$host_outside -max [expr {0.50 * $host_period}] $host_scan_inputs
 set_input_delay  {*}$host_outside -min 0.0 $host_scan_inputs
 set_output_delay {*}$host_outside -max [expr {0.50 * $host_period}] $host_scan_outputs

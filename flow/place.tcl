@@ -45,4 +45,3 @@ write_db $level_dir/placed.odb
 # timing at placement in the main mode
 source $::env(FLOW_DIR)/timing.tcl
 report_placed $reports/place_timing.txt
-save_image -resolution 2.0 $level_dir/placed.png

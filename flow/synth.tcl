@@ -26,6 +26,18 @@ foreach module $::env(HARDENED) {
 read_slang {*}$slang_args {*}$::env(RTL)
 hierarchy -check -top $top
 
+# The black box carries its inner parameters, which its view does not have.
+foreach module $::env(HARDENED) {
+  set dump [tee -q -s result.string dump t:$module]
+  set names {}
+  foreach {match name} [regexp -all -inline {parameter \\(\S+)} $dump] {
+    lappend names $name
+  }
+  foreach name [lsort -unique $names] {
+    setparam -unset $name t:$module
+  }
+}
+
 # coarse synthesis
 synth -flatten -run :fine
 opt -purge
