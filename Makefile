@@ -19,6 +19,10 @@ CELL_LEF   := $(PDK)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 LIB_SLOW   := $(PDK)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LEF   := $(PDK)/sg13g2_sram/lef/$(SRAM).lef
 SRAM_SLOW  := $(PDK)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+LIB_TYP    := $(PDK)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_TYP   := $(PDK)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+LIB_FAST   := $(PDK)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_FAST  := $(PDK)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 
 # RTL of each level as its design file lists it
 rtl-of      = $(shell python3 -c "import json,sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(1))
@@ -96,7 +100,14 @@ $(CHANNEL)/abstract.stamp: FORCE
 	@$(STAMP) $@ $(CHANNEL)/placed.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/abstract.tcl $(CHANNEL_SDC)
 $(CHANNEL_LIB) $(CHANNEL_LEF): $(CHANNEL)/abstract.stamp $(CHANNEL)/placed.odb
 	$(channel-env) START_ODB=$(CHANNEL)/placed.odb SDC=constraints/tmrx_channel_wideband.sdc \
-	  $(OPENROAD) -log $(CHANNEL)/abstract.log $(FLOW_DIR)/abstract.tcl
+	  VIEW_CORNER=typical VIEW_LIBS="$(LIB_TYP) $(SRAM_TYP)" \
+	  $(OPENROAD) -log $(CHANNEL)/abstract_typical.log $(FLOW_DIR)/abstract.tcl
+	$(channel-env) START_ODB=$(CHANNEL)/placed.odb SDC=constraints/tmrx_channel_wideband.sdc \
+	  VIEW_CORNER=fast VIEW_LIBS="$(LIB_FAST) $(SRAM_FAST)" \
+	  $(OPENROAD) -log $(CHANNEL)/abstract_fast.log $(FLOW_DIR)/abstract.tcl
+	$(channel-env) START_ODB=$(CHANNEL)/placed.odb SDC=constraints/tmrx_channel_wideband.sdc \
+	  VIEW_CORNER=slow VIEW_LIBS="$(LIB_SLOW) $(SRAM_SLOW)" \
+	  $(OPENROAD) -log $(CHANNEL)/abstract_slow.log $(FLOW_DIR)/abstract.tcl
 
 # ----------------------------------------------------------------------------
 # top

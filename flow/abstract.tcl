@@ -7,7 +7,16 @@ source $::env(FLOW_DIR)/open.tcl
 # would otherwise count their driver into every arc.
 set ::tmrx_view 1
 read_sdc $::env(SDC)
+
+# The channel bounds its raw resets itself. Its view carries no check on them,
+# because the top, which has no clock on those pins, would count such a
+# check as an unconstrained endpoint.
+set_false_path -from [get_ports {rst_core_n rst_host_n}]
 estimate_parasitics -placement
 
-write_abstract_lef -bloat_occupied_layers $level_dir/$level.lef
-write_timing_model -library_name ${level}_slow -cell_name $level $level_dir/${level}_slow.lib
+# one corner in each session, so that no view takes another's delays
+set corner $::env(VIEW_CORNER)
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $level_dir/$level.lef
+}
+write_timing_model -library_name ${level}_$corner -cell_name $level $level_dir/${level}_$corner.lib

@@ -13,8 +13,13 @@ read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEF) {
   read_lef $lef
 }
-read_liberty $::env(LIB_SLOW)
-foreach lib $::env(MACRO_LIB_SLOW) {
+# The slow corner, or for a timing view the one corner that it is for
+if {[info exists ::env(VIEW_LIBS)]} {
+  set libraries $::env(VIEW_LIBS)
+} else {
+  set libraries [concat $::env(LIB_SLOW) $::env(MACRO_LIB_SLOW)]
+}
+foreach lib $libraries {
   read_liberty $lib
 }
 
