@@ -1,0 +1,244 @@
+===============================================================================
+Morioka-TMRX Verification
+===============================================================================
+
+1. Testbench
+============
+
+The block is verified by one self-checking testbench, ``tmrx_tb`` in
+``tb/tmrx_tb.sv``, which instantiates ``tmrx`` once as ``dut`` and works only
+at its ports. It was written from the Interface document, the register
+tables and the Carrier Loop, Channel Datapath, Clocking and Channel Control
+documents. Verilator builds it with ``--binary --timing``, and each run is
+selected by its plusargs. A run prints ``BENCH PASS`` as its last line only
+when every check has passed, and ``BENCH FAIL`` with the reason otherwise. A
+watchdog ends a run that stops making progress.
+
+The clocks run at the periods below, each with a random phase. clk_wb takes
+``+period_ns``, and clk_scan runs throughout with ``scan_mode`` and
+``scan_en`` held at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (ns)
+   * - clk_wb
+     - 7.407
+   * - clk_nb
+     - 23.364
+   * - clk_host
+     - 20.000
+   * - clk_scan
+     - 40.000
+
+The expected values come from the two reference models. The case generator
+``model/make_cases.py`` runs the top model in closed loop with the
+down-converter and each channel model on the baseband that the top model
+produces, and writes the samples, the frequency words, the frames and the
+final status of each case to ``tests/cases/`` as hex text. It reads
+``CIC_STAGES`` from the RTL, and it refuses a case in which too few frames
+carry the payload that was sent. The cases are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Content
+   * - ``workload``
+     - Wideband PM, closed loop with a 4 kHz offset and 2 MHz/s Doppler
+       rate, four channels at subcarriers of 1/32, 3/32, 5/32 and 7/32 of
+       the sample rate, frames of 1 to 4 words, 40,000 samples
+   * - ``narrowband``
+     - The same on clk_nb with the narrowband gains, 15% of the cycles
+       without ``dc_valid``
+   * - ``fm``
+     - Wideband FM through the discriminator, channels 0 and 2
+   * - ``narrowloop``
+     - Loop of 100 Hz at 135 MHz, the narrowest specified, with lock
+       windows of 8,192 samples
+   * - ``switch``
+     - One constant sample and the 8,000 words that it produces
+   * - ``longframe``
+     - One frame of 16,384 bits on channel 0 with the loop open. The
+       testbench computes the samples from integer tables in the same steps
+       as the generator.
+
+2. Checks
+=========
+
+The checks below are made in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Check
+   * - ``dc_``
+     - Every valid sample gives exactly one word, 12 clk_core cycles from
+       the cycle in which the sample is on the pins to the cycle in which
+       its word is on ``dc_freq``. Each word equals the model's.
+       ``dc_freq`` holds while ``dc_freq_valid`` is 0 and both are 0 in
+       core reset. A sample on the pins while the core reset release is
+       pending gives no word.
+   * - ``reg_``
+     - The request is held until ``reg_ack``, and ``reg_req`` may stay high
+       into the next request. ``reg_ack`` never rises without ``reg_req``,
+       never stays high for two cycles and is 0 in host reset and while its
+       release is pending. ``reg_rdata`` is 0 without ``reg_ack``.
+   * - ``frm_``
+     - A word does not change before it is transferred, and ``frm_valid`` is
+       0 in host reset. Every frame starts with ``frm_sof``, keeps its
+       channel and has the length that its channel was given. It is checked
+       whole against the model's frames of that channel, in order.
+   * - Registers
+     - At the end of a case, LEVEL, PHASE_ERROR, STATUS, FREQ_WORD,
+       COSTAS_FREQ, BITSYNC_FREQ, FRAME_LOCK and POLARITY equal the models'
+       final values, and FRAME_COUNT, FRAMES_WRITTEN, FRAMES_READ,
+       FRAMES_DROPPED and SYNC_COUNT equal the frames counted at ``frm_``.
+
+3. Runs
+=======
+
+The runs are listed below with the review findings that they cover. The
+run times are the processor seconds of the RTL runs under ``signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+     - Finding
+     - Time (s)
+   * - ``workload``
+     - Sustained wideband PM workload of four channels with random
+       ``frm_ready`` stalls. Prints the figures of section 4.
+     - DR-6, DR-9
+     - 1.3
+   * - ``narrowband``
+     - Switch to clk_nb, then the narrowband case with gaps in ``dc_valid``
+     -
+     - 1.1
+   * - ``fm``
+     - FM case through the discriminator to two channels
+     -
+     - 0.6
+   * - ``longframe``
+     - A frame of 16,384 bits, with every word at FREQ_BASE
+     -
+     - 3.6
+   * - ``switch``
+     - 26 bursts of CLOCK.SELECT writes, a third of them two or three
+       writes 0 to 3 clk_host cycles apart, under a constant sample. Every
+       change of ``dc_freq`` must fall on a source edge, at least 7.4 ns
+       after the one before and from the selected source once it has
+       settled. Each switch must end within six clk_nb cycles. The words
+       continue the model's sequence throughout.
+     - DR-2
+     - 0.1
+   * - ``reset_core``
+     - Core reset alone in mid-traffic after an odd and an even number of
+       applies, with register reads after it. Core reset at each phase of a
+       back-pressured readout (first word, middle word, last word, both
+       buffers held, and 0 to 3 cycles after the last word), and at seven
+       points of a buffer handover. Frames waiting before the reset must
+       still arrive whole, and each replay after it must match the model.
+     - DR-3, DR-4
+     - 3.0
+   * - ``reset_host``
+     - Host reset alone in mid-traffic after an odd and an even number of
+       applies: ``dc_freq`` must fall to the reset configuration's
+       FREQ_BASE and every register must read its reset value. Host reset
+       at each readout phase, in narrowband (clk_wb must return) and at
+       five points of a handover. No frame may arrive between a host reset
+       and the next programming.
+     - DR-3, DR-4
+     - 4.2
+   * - ``reset_both``
+     - From a random power-up state, both resets together for 400 ns, then
+       at each clk_host cycle of an apply crossing, each cycle of a clock
+       switch, around a buffer handover and after the last word of a
+       readout. A read waits on ``reg_`` and samples wait on ``dc_`` in the
+       first cycle after each release.
+     - DR-3, DR-4
+     - 2.1
+   * - ``poll``
+     - Back-to-back status reads during the workload. Each LEVEL,
+       PHASE_ERROR, COSTAS_FREQ and BITSYNC_FREQ read must be a value that
+       the models held, each FREQ_WORD read a word seen on ``dc_freq``, and
+       the counters must never go back.
+     - DR-5
+     - 1.1
+   * - ``stalls``
+     - ``frm_ready`` low half the time, then held low until every channel
+       holds both buffers, so that frames are dropped. Dropped frames must
+       equal FRAMES_DROPPED, and the frames after the stall must follow
+       round-robin order.
+     - DR-11
+     - 1.1
+   * - ``narrowloop``
+     - Word-by-word comparison with the model at the narrowest loop
+     - DR-12
+     - 0.5
+   * - ``meet``
+     - Reset values, writable bits and unmapped addresses. A write that
+       meets an apply is held until the apply is taken, two applies back to
+       back, writes during a core reset, a disabled channel's window, and
+       CLOCK.SELECT writes during a switch.
+     -
+     - 0.1
+
+The twelve runs take 18.7 s together. Every check was seen to fail on a bad
+input: one frequency word or one frame word changed in a copy of the
+``workload`` case made that run fail at the word that was changed.
+
+4. Figures
+==========
+
+The ``workload`` run prints the figures below. ``samples_per_cycle`` counts
+the samples whose words matched the model over the clk_core cycles from the
+first sample to the last, and ``loop_latency_cycles`` is measured from the
+cycle in which a sample is on the pins to the cycle in which its word is on
+``dc_freq``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Specified
+   * - ``samples_per_cycle``
+     - 1.0000
+     - 1 (one sample per cycle)
+   * - ``loop_latency_cycles``
+     - 12
+     - 12, limit 13
+   * - ``cycles``
+     - 39,952
+     -
+
+5. Channel Level
+================
+
+``tmrx_channel`` has no testbench of its own. It is tested where it stands,
+by the runs above, as ``dut.u_channel_0`` to ``dut.u_channel_3``, and
+``designs/tmrx_channel.json`` names ``tmrx_tb`` with the rest of the RTL.
+Channel 0's activity in the ``workload`` run gives the channel's power.
+
+6. Not Checked
+==============
+
+The items below are not checked by the testbench.
+
+- Scan shift. ``scan_mode`` and ``scan_en`` stay at 0, and the chains are
+  flushed by the scan shift simulation instead.
+- The width of each clk_core pulse. The testbench sees clk_core only
+  through the times at which ``dc_freq`` changes, so it checks rising edges
+  and not low phases. The clock switch test measures both phases.
+- Glitches on clk_core while no word is in flight.
+- The round-robin order of the first four frames after a long stall, since
+  the arbiter may have granted them before every channel had a frame.
+- The outcome of a host reset that meets an apply in flight, which the
+  Clocking document allows to leave a mixed configuration for a few cycles.
+- The counters across a reset of one side alone, which the final checks of
+  ``reset_core`` and ``reset_host`` leave out.
