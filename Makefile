@@ -44,11 +44,11 @@ STAMP      := $(FLOW_DIR)/stamp.sh
 
 # settings of each level
 channel-env = LEVEL=tmrx_channel LEVEL_DIR=$(CHANNEL) HARDENED= \
-  MACRO_LEF="$(SRAM_LEF)" MACRO_LIB_SLOW="$(SRAM_SLOW)" PERIOD_PS=7407 CLOCK_GATE_MIN=$(CLOCK_GATE_MIN) \
+  MACRO_LEF="$(SRAM_LEF)" MACRO_LIB_SLOW="$(SRAM_SLOW)" PERIOD_PS=7407 CLOCK_GATE_MIN=$(CLOCK_GATE_MIN) ADDER_MAP=$(ADDER_MAP) \
   MODES="wideband narrowband scan_shift"
 top-env     = LEVEL=tmrx LEVEL_DIR=$(TOP) HARDENED=tmrx_channel \
   MACRO_LEF="$(SRAM_LEF) $(CHANNEL_LEF)" MACRO_LIB_SLOW="$(SRAM_SLOW) $(CHANNEL_LIB)" \
-  PERIOD_PS=7407 CLOCK_GATE_MIN=$(CLOCK_GATE_MIN) MODES="wideband narrowband scan_shift"
+  PERIOD_PS=7407 CLOCK_GATE_MIN=$(CLOCK_GATE_MIN) ADDER_MAP=$(ADDER_MAP) MODES="wideband narrowband scan_shift"
 
 CHANNEL_SDC := $(wildcard constraints/tmrx_channel_*.sdc)
 TOP_SDC     := $(filter-out $(CHANNEL_SDC),$(wildcard constraints/tmrx_*.sdc))

@@ -43,8 +43,12 @@ synth -flatten -run :fine
 opt -purge
 opt_clean
 
-# fine synthesis and clock gates
-synth -top $top -run fine:check
+# fine synthesis and clock gates, with a log-depth carry map if one is set
+set fine_args {}
+if {$::env(ADDER_MAP) ne ""} {
+  lappend fine_args -extra-map $::env(ADDER_MAP)
+}
+synth -top $top -run fine:check {*}$fine_args
 clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLOCK_GATE_MIN)
 
 # Give each register the name of the RTL signal that it drives, so that

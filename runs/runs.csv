@@ -1,0 +1,9 @@
+run,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
+r01_channel_first_placement,tmrx_channel,place,ab2e146,0.532,0.000,-0.559,,,384941,22345
+r02_channel_scan_and_ties,tmrx_channel,place,0d5c057,0.117,0.000,-0.500,,,391306,21866
+r03_check_bad_macro,tmrx_channel,check,0d5c057,,,,,,,
+r04_channel_early_signoff,tmrx_channel,early,cbd49b6,,,,,,,
+r05_top_placement,tmrx_channel,place,426bb41,0.581,0.000,-0.524,,,340879,19297
+r05_top_placement,tmrx,place,426bb41,0.001,0.000,0.199,,,288644,21464
+r06_top_early_signoff,tmrx,early,a16a0bc,,,,,,,
+r07_carry_map,tmrx,place,a16a0bc,0.052,0.000,0.200,,,291567,21878
