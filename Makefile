@@ -2,7 +2,10 @@
 # Makefile : Morioka-TMRX flow from RTL to placement, by level
 # ============================================================================
 # Each stage of each level is redone when the content of its inputs changes.
-# A stamp beside the product holds their hashes (flow/stamp.sh).
+# A stamp beside the product holds their hashes (flow/stamp.sh), and a
+# product depends on its stamp alone. The stage before is an order-only
+# prerequisite of the stamp, so it is brought up to date first but its date
+# never counts.
 
 SHELL      := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -53,7 +56,7 @@ top-env     = LEVEL=tmrx LEVEL_DIR=$(TOP) HARDENED=tmrx_channel \
 CHANNEL_SDC := $(wildcard constraints/tmrx_channel_*.sdc)
 TOP_SDC     := $(filter-out $(CHANNEL_SDC),$(wildcard constraints/tmrx_*.sdc))
 
-.PHONY: all channel top check channel-synth channel-floorplan channel-scan channel-pdn channel-place \
+.PHONY: all channel top check images channel-synth channel-floorplan channel-scan channel-pdn channel-place \
         channel-abstract top-synth top-floorplan top-scan top-pdn top-place check early clean FORCE
 all: channel top
 channel: channel-abstract
@@ -74,31 +77,31 @@ $(CHANNEL)/synth.stamp: FORCE
 $(CHANNEL)/synth.v: $(CHANNEL)/synth.stamp
 	$(channel-env) RTL="$(CHANNEL_RTL)" $(YOSYS) -l $(CHANNEL)/synth.log -c $(FLOW_DIR)/synth.tcl >/dev/null
 
-$(CHANNEL)/floorplan.stamp: FORCE
+$(CHANNEL)/floorplan.stamp: FORCE | $(CHANNEL)/synth.v
 	@$(STAMP) $@ $(CHANNEL)/synth.v $(FLOW_DIR)/open.tcl $(FLOW_DIR)/floorplan_channel.tcl "CHANNEL_OUTLINE=$(CHANNEL_OUTLINE)"
-$(CHANNEL)/floorplan.odb: $(CHANNEL)/floorplan.stamp $(CHANNEL)/synth.v
+$(CHANNEL)/floorplan.odb: $(CHANNEL)/floorplan.stamp
 	$(channel-env) CHANNEL_OUTLINE="$(CHANNEL_OUTLINE)" $(OPENROAD) -log $(CHANNEL)/floorplan.log $(FLOW_DIR)/floorplan_channel.tcl
 
-$(CHANNEL)/scan.stamp: FORCE
+$(CHANNEL)/scan.stamp: FORCE | $(CHANNEL)/floorplan.odb
 	@$(STAMP) $@ $(CHANNEL)/floorplan.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/scan.tcl
-$(CHANNEL)/scan.odb: $(CHANNEL)/scan.stamp $(CHANNEL)/floorplan.odb
+$(CHANNEL)/scan.odb: $(CHANNEL)/scan.stamp
 	$(channel-env) START_ODB=$(CHANNEL)/floorplan.odb $(OPENROAD) -log $(CHANNEL)/scan.log $(FLOW_DIR)/scan.tcl
 
-$(CHANNEL)/pdn.stamp: FORCE
+$(CHANNEL)/pdn.stamp: FORCE | $(CHANNEL)/scan.odb
 	@$(STAMP) $@ $(CHANNEL)/scan.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/pdn_channel.tcl
-$(CHANNEL)/pdn.odb: $(CHANNEL)/pdn.stamp $(CHANNEL)/scan.odb
+$(CHANNEL)/pdn.odb: $(CHANNEL)/pdn.stamp
 	$(channel-env) START_ODB=$(CHANNEL)/scan.odb $(OPENROAD) -log $(CHANNEL)/pdn.log $(FLOW_DIR)/pdn_channel.tcl
 
-$(CHANNEL)/place.stamp: FORCE
+$(CHANNEL)/place.stamp: FORCE | $(CHANNEL)/pdn.odb
 	@$(STAMP) $@ $(CHANNEL)/pdn.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/timing.tcl $(CHANNEL_SDC) \
 	  PLACE_DENSITY=$(PLACE_DENSITY) REPAIR_TIMING=$(REPAIR_TIMING)
-$(CHANNEL)/placed.odb: $(CHANNEL)/place.stamp $(CHANNEL)/pdn.odb
+$(CHANNEL)/placed.odb: $(CHANNEL)/place.stamp
 	$(channel-env) START_ODB=$(CHANNEL)/pdn.odb SDC=constraints/tmrx_channel_wideband.sdc \
 	  $(OPENROAD) -log $(CHANNEL)/place.log $(FLOW_DIR)/place.tcl
 
-$(CHANNEL)/abstract.stamp: FORCE
+$(CHANNEL)/abstract.stamp: FORCE | $(CHANNEL)/placed.odb
 	@$(STAMP) $@ $(CHANNEL)/placed.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/abstract.tcl $(CHANNEL_SDC)
-$(CHANNEL_LIB) $(CHANNEL_LEF): $(CHANNEL)/abstract.stamp $(CHANNEL)/placed.odb
+$(CHANNEL_LIB) $(CHANNEL_LEF) &: $(CHANNEL)/abstract.stamp
 	$(channel-env) START_ODB=$(CHANNEL)/placed.odb SDC=constraints/tmrx_channel_wideband.sdc \
 	  VIEW_CORNER=typical VIEW_LIBS="$(LIB_TYP) $(SRAM_TYP)" \
 	  $(OPENROAD) -log $(CHANNEL)/abstract_typical.log $(FLOW_DIR)/abstract.tcl
@@ -123,25 +126,25 @@ $(TOP)/synth.stamp: FORCE
 $(TOP)/synth.v: $(TOP)/synth.stamp
 	$(top-env) MACRO_LIB_SLOW="$(SRAM_SLOW)" RTL="$(TOP_RTL)" $(YOSYS) -l $(TOP)/synth.log -c $(FLOW_DIR)/synth.tcl >/dev/null
 
-$(TOP)/floorplan.stamp: FORCE
+$(TOP)/floorplan.stamp: FORCE | $(TOP)/synth.v $(CHANNEL_LIB)
 	@$(STAMP) $@ $(TOP)/synth.v $(CHANNEL_LEF) $(CHANNEL_LIB) $(FLOW_DIR)/open.tcl $(FLOW_DIR)/floorplan_top.tcl
-$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp $(TOP)/synth.v $(CHANNEL_LIB)
+$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	$(top-env) $(OPENROAD) -log $(TOP)/floorplan.log $(FLOW_DIR)/floorplan_top.tcl
 
-$(TOP)/scan.stamp: FORCE
+$(TOP)/scan.stamp: FORCE | $(TOP)/floorplan.odb
 	@$(STAMP) $@ $(TOP)/floorplan.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/scan.tcl
-$(TOP)/scan.odb: $(TOP)/scan.stamp $(TOP)/floorplan.odb
+$(TOP)/scan.odb: $(TOP)/scan.stamp
 	$(top-env) START_ODB=$(TOP)/floorplan.odb $(OPENROAD) -log $(TOP)/scan.log $(FLOW_DIR)/scan.tcl
 
-$(TOP)/pdn.stamp: FORCE
+$(TOP)/pdn.stamp: FORCE | $(TOP)/scan.odb
 	@$(STAMP) $@ $(TOP)/scan.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/pdn_top.tcl
-$(TOP)/pdn.odb: $(TOP)/pdn.stamp $(TOP)/scan.odb
+$(TOP)/pdn.odb: $(TOP)/pdn.stamp
 	$(top-env) START_ODB=$(TOP)/scan.odb $(OPENROAD) -log $(TOP)/pdn.log $(FLOW_DIR)/pdn_top.tcl
 
-$(TOP)/place.stamp: FORCE
+$(TOP)/place.stamp: FORCE | $(TOP)/pdn.odb
 	@$(STAMP) $@ $(TOP)/pdn.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/timing.tcl $(TOP_SDC) \
 	  PLACE_DENSITY=$(PLACE_DENSITY) REPAIR_TIMING=$(REPAIR_TIMING)
-$(TOP)/placed.odb: $(TOP)/place.stamp $(TOP)/pdn.odb
+$(TOP)/placed.odb: $(TOP)/place.stamp
 	$(top-env) START_ODB=$(TOP)/pdn.odb SDC=constraints/tmrx_wideband.sdc \
 	  $(OPENROAD) -log $(TOP)/place.log $(FLOW_DIR)/place.tcl
 
@@ -160,5 +163,20 @@ check-channel: $(CHANNEL)/placed.odb
 
 check-top: $(TOP)/placed.odb
 	$(top-env) ODB=$< $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# early sign-off of both levels on their placed databases, and CI
+# ----------------------------------------------------------------------------
+.PHONY: early early-channel early-top ci
+early: early-channel early-top
+
+early-channel: $(CHANNEL)/placed.odb
+	signoff run signoff/tmrx_channel.toml --early $< --out $(BUILD)/signoff-early-channel
+
+early-top: $(TOP)/placed.odb
+	signoff run signoff/tmrx.toml --early $< --out $(BUILD)/signoff-early-top
+
+ci: check early
+	signoff run signoff/tmrx.toml --only lock,design,bench --out $(BUILD)/signoff-ci-top
 
 FORCE:

@@ -25,18 +25,15 @@ set_case_analysis 0 [get_ports scan_en]
 # ----------------------------------------------------------------------------
 # The glitch-free switch is two clock gates into an OR. The OR's output is
 # clk_core, a combinational copy of the source that the mode selects.
-set switch_or [get_cells -filter "ref_name == sg13g2_or2_2" *u_or.u_or]
-set gates     [get_cells -filter "ref_name == sg13g2_slgcp_1" *u_gate_*.u_gate]
-foreach gate $gates {
-  set source [get_ports -quiet [expr {[string match *u_gate_wb* [get_full_name $gate]] ? "clk_wb" : "clk_nb"}]]
-  set gate_of([get_name $source]) [get_full_name $gate]
-}
-set idle_source [expr {$core_master eq "clk_wb" ? "clk_nb" : "clk_wb"}]
+set switch_or     [get_cells -filter "ref_name == sg13g2_or2_2" u_clock_switch.u_or.u_or]
+set gate_of(clk_wb) [get_cells u_clock_switch.u_gate_wb.u_gate]
+set gate_of(clk_nb) [get_cells u_clock_switch.u_gate_nb.u_gate]
+set idle_source   [expr {$core_master eq "clk_wb" ? "clk_nb" : "clk_wb"}]
 
 # The mode holds the other source's gate closed, as the switch does once it
 # has settled. Without this the other clock would also reach the OR and be
 # taken for a gating signal of the selected one.
-set_case_analysis 0 [get_pins $gate_of($idle_source)/GATE]
+set_case_analysis 0 [get_pins [get_full_name $gate_of($idle_source)]/GATE]
 
 create_generated_clock -name clk_core -combinational -source [get_ports $core_master] \
   -master_clock $core_master [get_pins [get_full_name $switch_or]/X]

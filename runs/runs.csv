@@ -7,3 +7,4 @@ r05_top_placement,tmrx_channel,place,426bb41,0.581,0.000,-0.524,,,340879,19297
 r05_top_placement,tmrx,place,426bb41,0.001,0.000,0.199,,,288644,21464
 r06_top_early_signoff,tmrx,early,a16a0bc,,,,,,,
 r07_carry_map,tmrx,place,a16a0bc,0.052,0.000,0.200,,,291567,21878
+r08_rebuild_by_content,tmrx,place,211e908,0.001,0.000,0.199,,,288644,21464
