@@ -86,7 +86,7 @@
       "+test=switch +seed=5",
       "+test=reset_core +seed=6",
       "+test=reset_host +seed=7",
-      "+test=reset_both +seed=8 +verilator+rand+reset+2",
+      "+test=reset_both +seed=8",
       "+test=poll +seed=9",
       "+test=stalls +seed=10",
       "+test=narrowloop +seed=11",

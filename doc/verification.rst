@@ -155,11 +155,12 @@ run times are the processor seconds of the RTL runs under ``signoff``.
      - DR-3, DR-4
      - 4.2
    * - ``reset_both``
-     - From a random power-up state, both resets together for 400 ns, then
-       at each clk_host cycle of an apply crossing, each cycle of a clock
-       switch, around a buffer handover and after the last word of a
-       readout. A read waits on ``reg_`` and samples wait on ``dc_`` in the
-       first cycle after each release.
+     - From a random start state (random configuration of the top and all
+       channels, random samples and stalls), both resets together for
+       400 ns, then at each clk_host cycle of an apply crossing, each cycle
+       of a clock switch, around a buffer handover and after the last word
+       of a readout. A read waits on ``reg_`` and samples wait on ``dc_`` in
+       the first cycle after each release.
      - DR-3, DR-4
      - 2.1
    * - ``poll``

@@ -467,6 +467,7 @@ module tmrx_tb;
   bit          restart_pending [4];
   bit          skip_allowed = 1'b0;
   bit          frames_forbidden = 1'b0;
+  bit          frames_unchecked = 1'b0;
   int          last_sender = 3;
   int          round_robin_left = 0;
   int          round_robin_skip = 0;
@@ -553,6 +554,9 @@ module tmrx_tb;
     frames_received[channel]++;
     if (frames_forbidden) begin
       fail($sformatf("channel %0d delivered a frame that a host reset should have discarded", channel));
+    end
+    if (frames_unchecked) begin
+      return;
     end
     if (frame_matches(channel, next_expected[channel])) begin
       next_expected[channel]++;
@@ -689,6 +693,7 @@ module tmrx_tb;
   localparam int STIM_IDLE     = 0;
   localparam int STIM_PLAY     = 1;
   localparam int STIM_LONG     = 2;
+  localparam int STIM_RANDOM   = 3;
 
   localparam int WORDS_MODEL     = 0;
   localparam int WORDS_BASE      = 1;
@@ -893,6 +898,10 @@ module tmrx_tb;
             q = sample[27:14];
             i = sample[13:0];
           end
+        end
+        STIM_RANDOM: begin
+          driven_valid = random_below(4) != 0;
+          driven_taken = 1'b1;
         end
         STIM_LONG: begin
           if (long_left > 0) begin
@@ -1236,6 +1245,8 @@ module tmrx_tb;
     int polls;
     real completion;
     real first_write;
+    real longest_switch;
+    longest_switch = 0.0;
     load_case("switch");
     power_on_reset();
     program_case();
@@ -1270,7 +1281,8 @@ module tmrx_tb;
         host_align();
         reg_start(1'b1, TOP_CLOCK, 32'(value));
         reg_finish(data, latency, 100);
-        completion = $realtime - host_period / 2.0;
+        // the switch starts at the edge at which reg_ack rises
+        completion = $realtime - 1.5 * host_period;
         if (first_write < 0.0) first_write = completion;
         if (latency > normal_latency + 1) begin
           fail($sformatf("CLOCK write during a switch took %0d cycles, a plain write %0d", latency, normal_latency));
@@ -1298,13 +1310,17 @@ module tmrx_tb;
       #(40.0);
       if (final_select != select) begin
         real bound;
-        bound = (changes > 1 || writes > 1) ? 2.0 * SWITCH_NB_CYCLES * NB_PERIOD_NS : SWITCH_NB_CYCLES * NB_PERIOD_NS;
+        // A write that meets a switch is taken at most three source and three
+        // clk_host cycles after that switch's first new pulse.
+        bound = (writes > 1) ? (2.0 * SWITCH_NB_CYCLES + 3.0) * NB_PERIOD_NS + 3.0 * host_period
+                             : SWITCH_NB_CYCLES * NB_PERIOD_NS;
         if (switch_first_new < 0.0) begin
           fail($sformatf("no clk_core edge from clk_%s after the switch", final_select ? "nb" : "wb"));
-        end else if (switch_first_new - completion > bound) begin
-          fail($sformatf("switch to clk_%s took %0.1f ns after the last select write, limit %0.1f ns",
-                         final_select ? "nb" : "wb", switch_first_new - completion, bound));
+        end else if (switch_first_new - first_write > bound) begin
+          fail($sformatf("switch to clk_%s took %0.1f ns after the first select write, limit %0.1f ns",
+                         final_select ? "nb" : "wb", switch_first_new - first_write, bound));
         end
+        if (writes == 1 && switch_first_new - first_write > longest_switch) longest_switch = switch_first_new - first_write;
       end
       switch_locked = final_select;
       select = final_select;
@@ -1312,8 +1328,8 @@ module tmrx_tb;
     end
     switch_monitor = 1'b0;
     dc_valid = 1'b0;
-    note($sformatf("%0d words through %0d bursts of select writes, closest clk_core edges %0.3f ns",
-                   switch_index, 26, switch_min_gap));
+    note($sformatf("%0d words through %0d bursts of select writes, closest clk_core edges %0.3f ns, longest single switch %0.1f ns",
+                   switch_index, 26, switch_min_gap, longest_switch));
     if (switch_events < 1000) fail("too few clk_core edges seen in the switch run");
   endtask
 
@@ -1728,14 +1744,25 @@ module tmrx_tb;
     channels = 4'b0011;
     load_case("workload");
 
-    // run from the power-up state with random inputs, then both resets
-    core_known = 1'b1;
-    core_source = 1'b0;
-    reg_req = random32();
-    reg_addr = random32();
-    frm_ready = random32();
-    #(300.0 + random_below(300));
-    checking = 1'b1;
+    // a random start state: random configuration, channels, applies and
+    // traffic, then both resets at a random moment
+    power_on_reset();
+    frames_unchecked = 1'b1;
+    word_mode = WORDS_FREE;
+    ready_mode = READY_RANDOM;
+    stim_mode = STIM_RANDOM;
+    for (int k = 0; k < 60; k++) begin
+      logic [11:0] address;
+      address = (random_below(3) == 0) ? 12'(random_below(12'h0A) + 1) : channel_address(random_below(4), 8'(1 + random_below(10)));
+      if (address == TOP_CLOCK) continue;
+      reg_write_word(address, random32());
+    end
+    for (int k = 0; k < 4; k++) reg_write_word(channel_address(k, CH_CONTROL), 32'h1);
+    reg_write_word(TOP_APPLY, 32'h1);
+    core_cycles(2000 + random_below(4000));
+    stim_mode = STIM_IDLE;
+    wait_drained();
+    frames_unchecked = 1'b0;
     reset_collector_counts();
     both_and_resume("register after both resets from power-up", channels);
     replay_part(3000);
@@ -2120,6 +2147,7 @@ module tmrx_tb;
   // ==========================================================================
 
   real limit_us = 3000.0;
+  real powerup_ns = 300.0;
 
   initial begin
     int seed;
@@ -2127,6 +2155,7 @@ module tmrx_tb;
     if ($value$plusargs("seed=%d", seed)) random_state = 32'h9E3779B9 ^ (32'(seed) * 32'h85EBCA6B);
     if ($value$plusargs("period_ns=%f", wb_period)) ;
     trace = $test$plusargs("trace");
+    if ($value$plusargs("powerup_ns=%f", powerup_ns)) ;
     void'(random32());
     rst_core_n = 1'b1;
     rst_host_n = 1'b1;
