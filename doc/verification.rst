@@ -114,11 +114,11 @@ run times are the processor seconds of the RTL runs under ``signoff``.
      - Sustained wideband PM workload of four channels with random
        ``frm_ready`` stalls. Prints the figures of section 4.
      - DR-6, DR-9
-     - 1.3
+     - 1.1
    * - ``narrowband``
      - Switch to clk_nb, then the narrowband case with gaps in ``dc_valid``
      -
-     - 1.1
+     - 1.2
    * - ``fm``
      - FM case through the discriminator to two channels
      -
@@ -126,7 +126,7 @@ run times are the processor seconds of the RTL runs under ``signoff``.
    * - ``longframe``
      - A frame of 16,384 bits, with every word at FREQ_BASE
      -
-     - 3.6
+     - 4.5
    * - ``switch``
      - 26 bursts of CLOCK.SELECT writes, a third of them two or three
        writes 0 to 3 clk_host cycles apart, under a constant sample. Every
@@ -144,7 +144,7 @@ run times are the processor seconds of the RTL runs under ``signoff``.
        points of a buffer handover. Frames waiting before the reset must
        still arrive whole, and each replay after it must match the model.
      - DR-3, DR-4
-     - 3.0
+     - 2.6
    * - ``reset_host``
      - Host reset alone in mid-traffic after an odd and an even number of
        applies: ``dc_freq`` must fall to the reset configuration's
@@ -153,7 +153,7 @@ run times are the processor seconds of the RTL runs under ``signoff``.
        five points of a handover. No frame may arrive between a host reset
        and the next programming.
      - DR-3, DR-4
-     - 4.2
+     - 4.6
    * - ``reset_both``
      - From a random start state (random configuration of the top and all
        channels, random samples and stalls), both resets together for
@@ -162,14 +162,14 @@ run times are the processor seconds of the RTL runs under ``signoff``.
        of a readout. A read waits on ``reg_`` and samples wait on ``dc_`` in
        the first cycle after each release.
      - DR-3, DR-4
-     - 2.1
+     - 3.0
    * - ``poll``
      - Back-to-back status reads during the workload. Each LEVEL,
        PHASE_ERROR, COSTAS_FREQ and BITSYNC_FREQ read must be a value that
        the models held, each FREQ_WORD read a word seen on ``dc_freq``, and
        the counters must never go back.
      - DR-5
-     - 1.1
+     - 0.9
    * - ``stalls``
      - ``frm_ready`` low half the time, then held low until every channel
        holds both buffers, so that frames are dropped. Dropped frames must
@@ -189,7 +189,8 @@ run times are the processor seconds of the RTL runs under ``signoff``.
      -
      - 0.1
 
-The twelve runs take 18.7 s together. Every check was seen to fail on a bad
+The twelve runs take 20.1 s together. They reach 100% of the RTL's lines
+and 99.8% of its branches at both levels. Every check was seen to fail on a bad
 input: one frequency word or one frame word changed in a copy of the
 ``workload`` case made that run fail at the word that was changed.
 
@@ -243,3 +244,11 @@ The items below are not checked by the testbench.
   Clocking document allows to leave a mixed configuration for a few cycles.
 - The counters across a reset of one side alone, which the final checks of
   ``reset_core`` and ``reset_host`` leave out.
+- Random register values at power-up in RTL simulation. A channel's
+  registers on its gated clock take their reset only from an edge of the
+  channel reset, and with random start values that reset can be low from
+  the first instant, so that no edge comes and a stale frame can be
+  offered once the channel starts. The RTL runs therefore start from zeros
+  and reach a random state by operation (``reset_both``). The gate-level
+  runs of sign-off start from random values with the cells' own power-on
+  behaviour.
