@@ -1571,6 +1571,21 @@ module tmrx_tb;
       check_programmed("register after a core reset");
     end
 
+    // in narrowband, the mux returns to clk_nb after the reset
+    stim_mode = STIM_IDLE;
+    wait_drained();
+    switch_clock(1);
+    restart_playback();
+    core_cycles(1500 + random_below(1500));
+    core_reset_and_resume("core reset in narrowband");
+    reg_expect(TOP_CLOCK, 32'h201, "CLOCK after a core reset in narrowband");
+    restart_playback();
+    core_cycles(2000);
+    stim_mode = STIM_IDLE;
+    wait_drained();
+    switch_clock(0);
+    core_reset_and_resume("core reset back in wideband");
+
     // at each phase of a back-pressured readout
     for (int phase = PHASE_FIRST; phase <= PHASE_AFTER_LAST + 3; phase++) begin
       int kind;
