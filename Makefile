@@ -26,6 +26,9 @@ LIB_TYP    := $(PDK)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SRAM_TYP   := $(PDK)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
 LIB_FAST   := $(PDK)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 SRAM_FAST  := $(PDK)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+CELL_GDS   := $(PDK)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS   := $(PDK)/sg13g2_sram/gds/$(SRAM).gds
+LAYER_MAP  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
 # RTL of each level as its design file lists it
 rtl-of      = $(shell python3 -c "import json,sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(1))
@@ -34,12 +37,16 @@ TOP_RTL     ?= $(if $(wildcard design.json),$(call rtl-of,design.json),$(sort $(
 CHANNEL    := $(BUILD)/tmrx_channel
 TOP        := $(BUILD)/tmrx
 
-# the hardened channel as the top sees it
-CHANNEL_LEF := $(CHANNEL)/tmrx_channel.lef
-CHANNEL_LIB := $(CHANNEL)/tmrx_channel_slow.lib
+# the hardened channel as the top sees it, written from the routed channel
+# (CHANNEL_VIEW_STAGE=placed gives estimates for a quick top)
+CHANNEL_LEF      := $(CHANNEL)/tmrx_channel.lef
+CHANNEL_LIB      := $(CHANNEL)/tmrx_channel_slow.lib
+CHANNEL_LIB_FAST := $(CHANNEL)/tmrx_channel_fast.lib
+CHANNEL_VIEW_ODB := $(CHANNEL)/$(CHANNEL_VIEW_STAGE).odb
 
 QT_QPA_PLATFORM := offscreen
-export QT_QPA_PLATFORM PLACE_DENSITY REPAIR_TIMING THREADS FLOW_DIR TECH_LEF CELL_LEF LIB_SLOW FLOW_HOME
+export QT_QPA_PLATFORM PLACE_DENSITY REPAIR_TIMING THREADS FLOW_DIR TECH_LEF CELL_LEF LIB_SLOW LIB_FAST FLOW_HOME \
+  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_DISTANCE SETUP_MARGIN HOLD_MARGIN
 
 YOSYS      := yosys -q
 OPENROAD   := openroad -no_init -no_splash -exit
@@ -47,20 +54,24 @@ STAMP      := $(FLOW_DIR)/stamp.sh
 
 # settings of each level
 channel-env = LEVEL=tmrx_channel LEVEL_DIR=$(CHANNEL) HARDENED= \
-  MACRO_LEF="$(SRAM_LEF)" MACRO_LIB_SLOW="$(SRAM_SLOW)" PERIOD_PS=7407 CLOCK_GATE_MIN=$(CLOCK_GATE_MIN) ADDER_MAP=$(ADDER_MAP) \
+  MACRO_LEF="$(SRAM_LEF)" MACRO_LIB_SLOW="$(SRAM_SLOW)" MACRO_LIB_FAST="$(SRAM_FAST)" \
+  MACRO_GDS="$(SRAM_GDS)" PERIOD_PS=7407 CLOCK_GATE_MIN=$(CLOCK_GATE_MIN) ADDER_MAP=$(ADDER_MAP) \
   MODES="wideband narrowband scan_shift"
 top-env     = LEVEL=tmrx LEVEL_DIR=$(TOP) HARDENED=tmrx_channel \
   MACRO_LEF="$(SRAM_LEF) $(CHANNEL_LEF)" MACRO_LIB_SLOW="$(SRAM_SLOW) $(CHANNEL_LIB)" \
+  MACRO_LIB_FAST="$(SRAM_FAST) $(CHANNEL_LIB_FAST)" MACRO_GDS="$(SRAM_GDS) $(CHANNEL)/final.gds" \
   PERIOD_PS=7407 CLOCK_GATE_MIN=$(CLOCK_GATE_MIN) ADDER_MAP=$(ADDER_MAP) MODES="wideband narrowband scan_shift"
 
 CHANNEL_SDC := $(wildcard constraints/tmrx_channel_*.sdc)
 TOP_SDC     := $(filter-out $(CHANNEL_SDC),$(wildcard constraints/tmrx_*.sdc))
 
 .PHONY: all channel top check images channel-synth channel-floorplan channel-scan channel-pdn channel-place \
-        channel-abstract top-synth top-floorplan top-scan top-pdn top-place check early clean FORCE
+        channel-cts channel-grt channel-route channel-fill channel-gds channel-views channel-abstract \
+        top-synth top-floorplan top-scan top-pdn top-place top-cts top-grt top-route top-fill top-gds top-views \
+        check early clean FORCE
 all: channel top
-channel: channel-abstract
-top: top-place
+channel: channel-gds channel-views
+top: top-gds
 
 # ----------------------------------------------------------------------------
 # channel
@@ -70,7 +81,13 @@ channel-floorplan: $(CHANNEL)/floorplan.odb
 channel-scan:      $(CHANNEL)/scan.odb
 channel-pdn:       $(CHANNEL)/pdn.odb
 channel-place:     $(CHANNEL)/placed.odb
-channel-abstract:  $(CHANNEL_LIB)
+channel-cts:       $(CHANNEL)/cts.odb
+channel-grt:       $(CHANNEL)/grt.odb
+channel-route:     $(CHANNEL)/routed.odb
+channel-fill:      $(CHANNEL)/final.odb
+channel-gds:       $(CHANNEL)/final.gds
+channel-views:     $(CHANNEL_LIB)
+channel-abstract:  channel-views
 
 $(CHANNEL)/synth.stamp: FORCE
 	@$(STAMP) $@ $(CHANNEL_RTL) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script $(LIB_SLOW) $(SRAM_SLOW) '$(channel-env)'
@@ -99,18 +116,52 @@ $(CHANNEL)/placed.odb: $(CHANNEL)/place.stamp
 	$(channel-env) START_ODB=$(CHANNEL)/pdn.odb SDC=constraints/tmrx_channel_wideband.sdc \
 	  $(OPENROAD) -log $(CHANNEL)/place.log $(FLOW_DIR)/place.tcl
 
-$(CHANNEL)/abstract.stamp: FORCE | $(CHANNEL)/placed.odb
-	@$(STAMP) $@ $(CHANNEL)/placed.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/abstract.tcl $(CHANNEL_SDC)
-$(CHANNEL_LIB) $(CHANNEL_LEF) &: $(CHANNEL)/abstract.stamp
-	$(channel-env) START_ODB=$(CHANNEL)/placed.odb SDC=constraints/tmrx_channel_wideband.sdc \
-	  VIEW_CORNER=typical VIEW_LIBS="$(LIB_TYP) $(SRAM_TYP)" \
-	  $(OPENROAD) -log $(CHANNEL)/abstract_typical.log $(FLOW_DIR)/abstract.tcl
-	$(channel-env) START_ODB=$(CHANNEL)/placed.odb SDC=constraints/tmrx_channel_wideband.sdc \
-	  VIEW_CORNER=fast VIEW_LIBS="$(LIB_FAST) $(SRAM_FAST)" \
-	  $(OPENROAD) -log $(CHANNEL)/abstract_fast.log $(FLOW_DIR)/abstract.tcl
-	$(channel-env) START_ODB=$(CHANNEL)/placed.odb SDC=constraints/tmrx_channel_wideband.sdc \
-	  VIEW_CORNER=slow VIEW_LIBS="$(LIB_SLOW) $(SRAM_SLOW)" \
-	  $(OPENROAD) -log $(CHANNEL)/abstract_slow.log $(FLOW_DIR)/abstract.tcl
+$(CHANNEL)/cts.stamp: FORCE | $(CHANNEL)/placed.odb
+	@$(STAMP) $@ $(CHANNEL)/placed.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/timing.tcl $(CHANNEL_SDC) \
+	  CTS=$(CTS_CLUSTER_SIZE),$(CTS_CLUSTER_DIAMETER),$(CTS_DISTANCE) MARGINS=$(SETUP_MARGIN),$(HOLD_MARGIN)
+$(CHANNEL)/cts.odb: $(CHANNEL)/cts.stamp
+	$(channel-env) CORNERS="slow fast" START_ODB=$(CHANNEL)/placed.odb SDC=constraints/tmrx_channel_wideband.sdc \
+	  $(OPENROAD) -log $(CHANNEL)/cts.log $(FLOW_DIR)/cts.tcl
+
+$(CHANNEL)/grt.stamp: FORCE | $(CHANNEL)/cts.odb
+	@$(STAMP) $@ $(CHANNEL)/cts.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/route.tcl $(FLOW_DIR)/timing.tcl $(CHANNEL_SDC)
+$(CHANNEL)/grt.odb: $(CHANNEL)/grt.stamp
+	$(channel-env) CORNERS="slow fast" START_ODB=$(CHANNEL)/cts.odb SDC=constraints/tmrx_channel_wideband.sdc \
+	  $(OPENROAD) -log $(CHANNEL)/grt.log $(FLOW_DIR)/route.tcl
+
+$(CHANNEL)/routed.stamp: FORCE | $(CHANNEL)/grt.odb
+	@$(STAMP) $@ $(CHANNEL)/grt.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/detail_route.tcl
+$(CHANNEL)/routed.odb: $(CHANNEL)/routed.stamp
+	$(channel-env) THREADS=$(ROUTE_THREADS) START_ODB=$(CHANNEL)/grt.odb \
+	  $(OPENROAD) -log $(CHANNEL)/route.log $(FLOW_DIR)/detail_route.tcl
+
+$(CHANNEL)/final.stamp: FORCE | $(CHANNEL)/routed.odb
+	@$(STAMP) $@ $(CHANNEL)/routed.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/fill.tcl $(FLOW_DIR)/timing.tcl $(CHANNEL_SDC)
+$(CHANNEL)/final.odb: $(CHANNEL)/final.stamp
+	$(channel-env) CORNERS="slow fast" START_ODB=$(CHANNEL)/routed.odb SDC=constraints/tmrx_channel_wideband.sdc \
+	  $(OPENROAD) -log $(CHANNEL)/fill.log $(FLOW_DIR)/fill.tcl
+
+$(CHANNEL)/gds.stamp: FORCE | $(CHANNEL)/final.odb
+	@$(STAMP) $@ $(CHANNEL)/final.def $(FLOW_DIR)/stream.py
+$(CHANNEL)/final.gds: $(CHANNEL)/gds.stamp
+	klayout -b -r $(FLOW_DIR)/stream.py -rd design=tmrx_channel -rd def=$(CHANNEL)/final.def -rd out=$@ \
+	  -rd map=$(LAYER_MAP) -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd gds="$(CELL_GDS) $(SRAM_GDS)" \
+	  >$(CHANNEL)/gds.log 2>&1 || { tail $(CHANNEL)/gds.log; exit 1; }
+
+# One session for each corner, so that no view takes another's delays
+$(CHANNEL)/abstract.stamp: FORCE | $(CHANNEL_VIEW_ODB)
+	@$(STAMP) $@ $(CHANNEL_VIEW_ODB) $(FLOW_DIR)/open.tcl $(FLOW_DIR)/abstract.tcl $(CHANNEL_SDC)
+$(CHANNEL_LIB) $(CHANNEL_LEF) $(CHANNEL_LIB_FAST) &: $(CHANNEL)/abstract.stamp
+	for corner in typical fast slow; do \
+	  case $$corner in \
+	    typical) libs="$(LIB_TYP) $(SRAM_TYP)" ;; \
+	    fast)    libs="$(LIB_FAST) $(SRAM_FAST)" ;; \
+	    slow)    libs="$(LIB_SLOW) $(SRAM_SLOW)" ;; \
+	  esac; \
+	  $(channel-env) START_ODB=$(CHANNEL_VIEW_ODB) SDC=constraints/tmrx_channel_wideband.sdc \
+	    VIEW_CORNER=$$corner VIEW_LIBS="$$libs" \
+	    $(OPENROAD) -log $(CHANNEL)/abstract_$$corner.log $(FLOW_DIR)/abstract.tcl; \
+	done
 
 # ----------------------------------------------------------------------------
 # top
@@ -120,6 +171,11 @@ top-floorplan: $(TOP)/floorplan.odb
 top-scan:      $(TOP)/scan.odb
 top-pdn:       $(TOP)/pdn.odb
 top-place:     $(TOP)/placed.odb
+top-cts:       $(TOP)/cts.odb
+top-grt:       $(TOP)/grt.odb
+top-route:     $(TOP)/routed.odb
+top-fill:      $(TOP)/final.odb
+top-gds:       $(TOP)/final.gds
 
 $(TOP)/synth.stamp: FORCE
 	@$(STAMP) $@ $(TOP_RTL) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script $(LIB_SLOW) $(SRAM_SLOW) '$(top-env)'
@@ -148,13 +204,51 @@ $(TOP)/placed.odb: $(TOP)/place.stamp
 	$(top-env) START_ODB=$(TOP)/pdn.odb SDC=constraints/tmrx_wideband.sdc \
 	  $(OPENROAD) -log $(TOP)/place.log $(FLOW_DIR)/place.tcl
 
+$(TOP)/cts.stamp: FORCE | $(TOP)/placed.odb
+	@$(STAMP) $@ $(TOP)/placed.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/timing.tcl $(TOP_SDC) \
+	  $(CHANNEL_LIB) $(CHANNEL_LIB_FAST) CTS=$(CTS_CLUSTER_SIZE),$(CTS_CLUSTER_DIAMETER),$(CTS_DISTANCE) \
+	  MARGINS=$(SETUP_MARGIN),$(HOLD_MARGIN)
+$(TOP)/cts.odb: $(TOP)/cts.stamp
+	$(top-env) CORNERS="slow fast" START_ODB=$(TOP)/placed.odb SDC=constraints/tmrx_wideband.sdc \
+	  $(OPENROAD) -log $(TOP)/cts.log $(FLOW_DIR)/cts.tcl
+
+$(TOP)/grt.stamp: FORCE | $(TOP)/cts.odb
+	@$(STAMP) $@ $(TOP)/cts.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/route.tcl $(FLOW_DIR)/timing.tcl $(TOP_SDC)
+$(TOP)/grt.odb: $(TOP)/grt.stamp
+	$(top-env) CORNERS="slow fast" START_ODB=$(TOP)/cts.odb SDC=constraints/tmrx_wideband.sdc \
+	  $(OPENROAD) -log $(TOP)/grt.log $(FLOW_DIR)/route.tcl
+
+$(TOP)/routed.stamp: FORCE | $(TOP)/grt.odb
+	@$(STAMP) $@ $(TOP)/grt.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/detail_route.tcl
+$(TOP)/routed.odb: $(TOP)/routed.stamp
+	$(top-env) THREADS=$(ROUTE_THREADS) START_ODB=$(TOP)/grt.odb \
+	  $(OPENROAD) -log $(TOP)/route.log $(FLOW_DIR)/detail_route.tcl
+
+$(TOP)/final.stamp: FORCE | $(TOP)/routed.odb
+	@$(STAMP) $@ $(TOP)/routed.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/fill.tcl $(FLOW_DIR)/timing.tcl $(TOP_SDC)
+$(TOP)/final.odb: $(TOP)/final.stamp
+	$(top-env) CORNERS="slow fast" START_ODB=$(TOP)/routed.odb SDC=constraints/tmrx_wideband.sdc \
+	  $(OPENROAD) -log $(TOP)/fill.log $(FLOW_DIR)/fill.tcl
+
+$(TOP)/gds.stamp: FORCE | $(TOP)/final.odb $(CHANNEL)/final.gds
+	@$(STAMP) $@ $(TOP)/final.def $(CHANNEL)/final.gds $(FLOW_DIR)/stream.py
+$(TOP)/final.gds: $(TOP)/gds.stamp
+	klayout -b -r $(FLOW_DIR)/stream.py -rd design=tmrx -rd def=$(TOP)/final.def -rd out=$@ \
+	  -rd map=$(LAYER_MAP) -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(CHANNEL_LEF)" \
+	  -rd gds="$(CELL_GDS) $(SRAM_GDS) $(CHANNEL)/final.gds" \
+	  >$(TOP)/gds.log 2>&1 || { tail $(TOP)/gds.log; exit 1; }
+
 # ----------------------------------------------------------------------------
 # checks of the placed levels against the floorplan, scan and constraints
 # ----------------------------------------------------------------------------
-.PHONY: check-channel check-top images
+.PHONY: check-channel check-top images images-routed
 images: $(CHANNEL)/placed.odb $(TOP)/placed.odb
-	$(channel-env) START_ODB=$(CHANNEL)/placed.odb $(OPENROAD) $(FLOW_DIR)/image.tcl
-	$(top-env) START_ODB=$(TOP)/placed.odb $(OPENROAD) $(FLOW_DIR)/image.tcl
+	$(channel-env) START_ODB=$(CHANNEL)/placed.odb IMAGE=placed $(OPENROAD) $(FLOW_DIR)/image.tcl
+	$(top-env) START_ODB=$(TOP)/placed.odb IMAGE=placed $(OPENROAD) $(FLOW_DIR)/image.tcl
+
+images-routed: $(CHANNEL)/final.odb $(TOP)/final.odb
+	$(channel-env) START_ODB=$(CHANNEL)/final.odb IMAGE=routed $(OPENROAD) $(FLOW_DIR)/image.tcl
+	$(top-env) START_ODB=$(TOP)/final.odb IMAGE=routed $(OPENROAD) $(FLOW_DIR)/image.tcl
 
 check: check-channel check-top
 

@@ -1,10 +1,12 @@
 # ============================================================================
-# abstract.tcl : channel LEF and slow-corner Liberty for the top
+# abstract.tcl : channel LEF and one corner's Liberty for the top
 # ============================================================================
 source $::env(FLOW_DIR)/open.tcl
 
 # The view session leaves the clock ports undriven, because the timing model
 # would otherwise count their driver into every arc.
+set routed [expr {[file rootname [file tail $::env(START_ODB)]] eq "final"}]
+set ::clock_tree_built $routed
 set ::tmrx_view 1
 read_sdc $::env(SDC)
 
@@ -12,7 +14,16 @@ read_sdc $::env(SDC)
 # because the top, which has no clock on those pins, would count such a
 # check as an unconstrained endpoint.
 set_false_path -from [get_ports {rst_core_n rst_host_n}]
-estimate_parasitics -placement
+
+# extracted wires once routed, estimates before
+if {$routed} {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  write_spef $level_dir/abstract_$::env(VIEW_CORNER).spef
+  read_spef $level_dir/abstract_$::env(VIEW_CORNER).spef
+} else {
+  estimate_parasitics -placement
+}
 
 # one corner in each session, so that no view takes another's delays
 set corner $::env(VIEW_CORNER)

@@ -16,3 +16,20 @@ CHANNEL_OUTLINE ?=
 # placement: target density and setup repair
 PLACE_DENSITY   ?= 0.60
 REPAIR_TIMING   ?= 1
+
+# clock tree: sinks per leaf cluster (the kit's fanout limit is 8), their
+# diameter and the trunk's buffer distance, in um
+CTS_CLUSTER_SIZE     ?= 8
+CTS_CLUSTER_DIAMETER ?= 60
+CTS_DISTANCE         ?= 100
+
+# timing repair after the tree, in ns
+SETUP_MARGIN    ?= 0.05
+HOLD_MARGIN     ?= 0.05
+
+# detailed routing
+ROUTE_THREADS   ?= 8
+
+# hand-off views: the channel stage that the top is built on (final, or
+# placed for estimates)
+CHANNEL_VIEW_STAGE ?= final

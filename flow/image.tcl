@@ -1,5 +1,5 @@
 # ============================================================================
-# image.tcl : picture of the placed level without its power grid
+# image.tcl : picture of a placed or routed level without its grid
 # ============================================================================
 source $::env(FLOW_DIR)/open.tcl
 
@@ -9,4 +9,4 @@ foreach layer {Metal1 Metal5 TopMetal1 TopMetal2} {
 }
 set die [$block getDieArea]
 set resolution [expr {max([$die dx], [$die dy]) / [$block getDbUnitsPerMicron] / 1000.0}]
-save_image -resolution $resolution {*}$hidden $level_dir/placed.png
+save_image -resolution $resolution {*}$hidden $level_dir/$::env(IMAGE).png

@@ -13,14 +13,24 @@ read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEF) {
   read_lef $lef
 }
-# The slow corner, or for a timing view the one corner that it is for
+# The slow corner until placement, the slow and fast corners from the clock
+# tree on, or for a timing view the one corner that it is for
 if {[info exists ::env(VIEW_LIBS)]} {
-  set libraries $::env(VIEW_LIBS)
+  foreach lib $::env(VIEW_LIBS) {
+    read_liberty $lib
+  }
+} elseif {[info exists ::env(CORNERS)]} {
+  define_corners slow fast
+  foreach lib [concat $::env(LIB_SLOW) $::env(MACRO_LIB_SLOW)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(LIB_FAST) $::env(MACRO_LIB_FAST)] {
+    read_liberty -corner fast $lib
+  }
 } else {
-  set libraries [concat $::env(LIB_SLOW) $::env(MACRO_LIB_SLOW)]
-}
-foreach lib $libraries {
-  read_liberty $lib
+  foreach lib [concat $::env(LIB_SLOW) $::env(MACRO_LIB_SLOW)] {
+    read_liberty $lib
+  }
 }
 
 # RC per layer from the kit's flow settings, once a design is loaded

@@ -3,6 +3,11 @@
 # ============================================================================
 proc report_placed {file} {
   estimate_parasitics -placement
+  report_routed $file
+}
+
+# the same once parasitics are in
+proc report_routed {file} {
   set wns [sta::worst_slack_cmd max]
   set tns [sta::total_negative_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
@@ -38,4 +43,39 @@ proc report_placed {file} {
   report_checks -path_delay max -sort_by_slack -group_path_count 200 -format end \
     > [file rootname $file]_endpoints.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > [file rootname $file]_drv.txt
+}
+
+# clock arrival at every register and macro clock pin, for each clock and
+# corner: sinks, earliest, mean and latest, and their spread
+proc report_clocks_built {file} {
+  set out [open $file w]
+  puts $out [format "%-10s %-6s %7s %9s %9s %9s %9s" clock corner sinks min_ns mean_ns max_ns skew_ns]
+  dict for {clock pins} [::clock_arrival::latencies {}] {
+    set times {}
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners { dict lappend times $corner [sta::time_sta_ui $time] }
+    }
+    dict for {corner values} $times {
+      set low  [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      puts $out [format "%-10s %-6s %7d %9.3f %9.3f %9.3f %9.3f" $clock $corner [llength $values] $low $mean $high \
+        [expr {$high - $low}]]
+    }
+  }
+  close $out
+  puts [read [open $file]]
+}
+
+# worst setup and hold slack at each corner of the session
+proc report_corners {file} {
+  set out [open $file w]
+  foreach name [sta::scenes] {
+    set scene $name
+    set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    set hold  [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    puts $out [format "%-8s setup %8.3f ns   hold %8.3f ns" $name $setup $hold]
+  }
+  close $out
+  puts [read [open $file]]
 }

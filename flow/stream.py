@@ -1,0 +1,43 @@
+# ============================================================================
+# stream.py : GDS of a level from its DEF and the cells' layouts
+# ============================================================================
+# Run as: klayout -b -r stream.py -rd design=NAME -rd def=DEF -rd out=GDS
+#         -rd map=LAYER_MAP -rd lefs="LEF..." -rd gds="GDS..."
+import sys
+
+import pya
+
+options = pya.LoadLayoutOptions()
+config = options.lefdef_config
+config.map_file = map
+config.lef_files = lefs.split()
+config.read_lef_with_def = True
+config.produce_cell_outlines = False
+config.macro_resolution_mode = 1
+
+layout = pya.Layout()
+layout.read(def, options)
+top = layout.cell(design)
+
+# The DEF gives each cell its LEF abstract. Those are emptied and the cells'
+# own layouts read over them, so every instance takes the drawn cell.
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+for path in gds.split():
+    layout.read(path)
+
+empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.cell_index() != top.cell_index()]
+orphans = [cell.name for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]
+
+# only the design's tree is written
+result = pya.Layout()
+result.dbu = layout.dbu
+result.create_cell(design).copy_tree(top)
+result.write(out)
+
+print(f"stream: {design}, {len(empty)} empty cells, {len(orphans)} cells outside the design")
+for name in empty:
+    print(f"stream: empty cell {name}")
+if empty:
+    sys.exit(1)
