@@ -164,7 +164,7 @@ def subcarrier_signals(rng, count, channels, sample_rate):
     for k, spec in enumerate(channels):
         config = spec["config"]
         frames = channel_model.random_frames(spec["frames_sent"], config["frame_words"] or 512, rng)
-        bits = channel_model.frame_bits_of(frames, config["sync_word"])
+        bits = frame_bits_with_errors(frames, config["sync_word"], spec.get("sync_errors", False))
         subcarrier_hz = config["sc_freq"] / 2.0 ** 32 * sample_rate * (1.0 + spec["subcarrier_ppm"] * 1e-6)
         bit_rate_hz = sample_rate * config["symbol_freq"] / 2.0 ** 32 / (config["cic_decimation_m1"] + 1)
         bit_rate_hz *= 1.0 + spec["bit_ppm"] * 1e-6
@@ -175,6 +175,25 @@ def subcarrier_signals(rng, count, channels, sample_rate):
         components.append(spec["index_rad"] * data * carrier)
         sent.append(frames)
     return components, sent
+
+
+# Sync words sent with errors: three compared bits and bit 16 wrong (accepted
+# when SYNC_MASK leaves bit 16 out), and four compared bits wrong (rejected).
+SYNC_ERRORS_ACCEPTED = (1 << 3) | (1 << 9) | (1 << 27) | (1 << 16)
+SYNC_ERRORS_REJECTED = (1 << 5) | (1 << 12) | (1 << 21) | (1 << 30)
+
+
+def frame_bits_with_errors(frames, sync_word, errors):
+    bits = []
+    for index, words in enumerate(frames):
+        sync = sync_word
+        if errors and index % 5 == 2:
+            sync ^= SYNC_ERRORS_ACCEPTED
+        if errors and index % 5 == 4:
+            sync ^= SYNC_ERRORS_REJECTED
+        for word in [sync] + list(words):
+            bits.extend((word >> (31 - k)) & 1 for k in range(32))
+    return bits
 
 
 def run_channels(bb_samples, channels, stages):
@@ -236,21 +255,28 @@ def channel_plan(enables, frame_words):
     """Four channels at four subcarriers, (2k + 1) / 32 of the sample rate, R = 8 and 32 samples per bit.
 
     With R = 8 every other channel's subcarrier and every image mixes down onto a zero of the decimator.
+    On channels 2 and 3 every fifth frame's sync word has four errors and is rejected, and every fifth
+    another has three errors and one in bit 16, which those channels leave out of SYNC_MASK.
     """
     plan = []
     for k in range(4):
         config = dict(channel_model.DEFAULT_CONFIG)
         config.update(sc_freq=(2 * k + 1) << 27, cic_decimation_m1=7, cic_shift=cic_output_shift(cic_stages(), 8),
                       bitsync_kp_shift=23, bitsync_ki_shift=15, frame_words=frame_words[k])
+        if k == 1:
+            # two bits less shift, so that this channel's decimator output saturates
+            config.update(cic_shift=config["cic_shift"] - 2)
+        if k >= 2:
+            config.update(sync_mask=0xFFFEFFFF)
         plan.append(dict(config=config, enable=enables[k], frames_sent=400, index_rad=0.45,
-                         subcarrier_ppm=(k - 1.5) * 30.0, bit_ppm=(k - 1.5) * 20.0))
+                         subcarrier_ppm=(k - 1.5) * 30.0, bit_ppm=(k - 1.5) * 20.0, sync_errors=k >= 2))
     return plan
 
 
 def closed_loop_case(name, title, seed, cycles, sample_rate, gains, channels, bb_select=0,
                      offset_hz=0.0, rate_hz_per_s=0.0, noise_rms=0.0, valid_share=1.0,
                      lock_window=10, lock_threshold=0x3000, clock_select=0, fm=False,
-                     status_channels=(), least_share=0.8):
+                     status_channels=(), least_share=0.8, amplitude=4000.0):
     rng = np.random.default_rng(seed)
     stages = cic_stages()
     busy = cycles - TRAILING_IDLE
@@ -272,7 +298,7 @@ def closed_loop_case(name, title, seed, cycles, sample_rate, gains, channels, bb
                bb_select=bb_select, lock_window=lock_window, lock_threshold=lock_threshold)
     run = top_model.closed_loop(cycles, sample_rate, gains[0], gains[1], gains[2],
                                 freq_base=0, loop_close=1, bb_select=bb_select, lock_window=lock_window,
-                                lock_threshold=lock_threshold, amplitude=4000.0,
+                                lock_threshold=lock_threshold, amplitude=amplitude,
                                 carrier_offset_hz=offset_hz, doppler_rate_hz_per_s=rate_hz_per_s,
                                 carrier_phase=rng.uniform(), modulation=modulation,
                                 noise_rms=noise_rms, seed=seed, valid=valid.tolist())
@@ -456,8 +482,8 @@ def main():
     narrowband_gains = (0x25DB, 0x468C, 0x1F43)
 
     # sustained workload: wideband PM, four channels, Doppler on a closed loop
-    closed_loop_case("workload", "wideband PM workload", 11, 40000, WIDEBAND_HZ, wideband_gains,
-                     channel_plan([1, 1, 1, 1], [1, 2, 3, 4]),
+    closed_loop_case("workload", "wideband PM workload", 11, 64000, WIDEBAND_HZ, wideband_gains,
+                     channel_plan([1, 1, 1, 1], [1, 2, 3, 6]),
                      offset_hz=4.0e3, rate_hz_per_s=2.0e6, noise_rms=30.0, status_channels=(0, 2))
 
     # narrowband: clk_nb, gaps in dc_valid
@@ -471,10 +497,12 @@ def main():
     closed_loop_case("fm", "wideband FM", 13, 24000, WIDEBAND_HZ, wideband_gains, fm_plan, bb_select=1,
                      offset_hz=2.0e3, rate_hz_per_s=1.0e6, noise_rms=20.0, fm=True, status_channels=None, least_share=0.7)
 
-    # narrowest loop bandwidth, 100 Hz at 135 MHz, two lock detector windows of 8192
+    # narrowest loop bandwidth, 100 Hz at 135 MHz, two lock detector windows of 8192, with a
+    # carrier beyond full scale, so that the port clips samples to the corners of the 14-bit square
     closed_loop_case("narrowloop", "100 Hz loop", 14, 24000, WIDEBAND_HZ, top_model.loop_gains(100.0, WIDEBAND_HZ),
                      channel_plan([0, 0, 0, 0], [1, 1, 1, 1]),
-                     offset_hz=20.0, rate_hz_per_s=0.0, noise_rms=800.0, lock_window=13, status_channels=None)
+                     offset_hz=20.0, rate_hz_per_s=0.0, noise_rms=800.0, lock_window=13, status_channels=None,
+                     amplitude=11000.0)
 
     switch_case(8000)
     long_frame_case()

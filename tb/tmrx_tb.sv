@@ -441,6 +441,7 @@ module tmrx_tb;
   int          ready_low_percent = 20;
   int          ready_stall_left = 0;
   int          stop_word = 0;
+  int          stop_min_length = 0;
   bit          stop_at_last = 1'b0;
   bit          stopped = 1'b0;
   int          stopped_channel = 0;
@@ -513,7 +514,8 @@ module tmrx_tb;
             if (presented_length() >= 2 && presented_index() == presented_length() - 1) begin
               ready = 1'b0;
             end
-          end else if (presented_index() == stop_word && presented_length() > stop_word) begin
+          end else if (presented_index() == stop_word && presented_length() > stop_word &&
+                       presented_length() >= stop_min_length) begin
             ready = 1'b0;
           end
           if (!ready) begin
@@ -736,6 +738,7 @@ module tmrx_tb;
   logic [31:0] long_phase;
   logic [63:0] long_position;
   int          long_left = 0;
+  int          long_payload_words = 0;
 
   function automatic bit long_bit(int index);
     int lead;
@@ -743,7 +746,7 @@ module tmrx_tb;
     logic [31:0] sync_word;
     lead = info(case_extra_base + 2);
     sync_word = info(case_extra_base + 4);
-    payload_bits = 32 * expected_length[0][0];
+    payload_bits = 32 * long_payload_words;
     if (index < lead) return index[0];
     index -= lead;
     if (index < 32) return sync_word[31 - index];
@@ -1212,6 +1215,8 @@ module tmrx_tb;
   // --------------------------------------------------------------------------
 
   task automatic run_longframe();
+    int driven;
+    real start;
     load_case("longframe");
     power_on_reset();
     program_case();
@@ -1220,6 +1225,38 @@ module tmrx_tb;
     ready_low_percent = 30;
     word_mode = WORDS_BASE;
     word_base = info(case_top_base + 5);
+
+    // A one-word frame first takes buffer 0, so that the long frame goes to
+    // buffer 1. Until the first frame ends the datapath sees the same bits, so
+    // that frame is the first payload word.
+    long_payload_words = expected_length[0][0];
+    expected_offset[0][1] = expected_offset[0][0];
+    expected_length[0][1] = expected_length[0][0];
+    expected_length[0][0] = 1;
+    expected_count[0] = 2;
+    frame_length[0] = 1;
+    reg_write_word(channel_address(0, CH_FRAME), 32'h00030001);
+    reg_write_word(channel_address(0, CH_APPLY), 32'h1);
+    wait_applied(1'b0, 4'b0001, "one-word frame");
+    long_phase = '0;
+    long_position = '0;
+    long_left = int'(info(case_extra_base + 3));
+    driven = long_left;
+    stim_mode = STIM_LONG;
+    start = $realtime;
+    while (frames_received[0] == 0 && long_left > 0) core_cycles(64);
+    stim_mode = STIM_IDLE;
+    driven -= long_left;
+    wait_drained();
+    if (frames_received[0] != 1) fail("the one-word frame did not arrive");
+
+    // the 16,384-bit frame, from a fresh apply of both levels, which also
+    // restarts the lock detector's windows
+    frame_length[0] = 512;
+    reg_write_word(channel_address(0, CH_FRAME), info(5 + 2 * (case_writes - 2)));
+    reg_write_word(channel_address(0, CH_APPLY), 32'h1);
+    reg_write_word(TOP_APPLY, 32'h1);
+    wait_applied(1'b1, 4'b0001, "16,384-bit frame");
     long_phase = '0;
     long_position = '0;
     long_left = int'(info(case_extra_base + 3));
@@ -1227,9 +1264,14 @@ module tmrx_tb;
     while (long_left > 0) core_cycles(256);
     stim_mode = STIM_IDLE;
     wait_drained();
-    if (words_matched != case_words) fail($sformatf("%0d words equal to FREQ_BASE, %0d expected", words_matched, case_words));
+    if (words_matched != case_words + driven) begin
+      fail($sformatf("%0d words equal to FREQ_BASE, %0d expected", words_matched, case_words + driven));
+    end
     ready_mode = READY_HIGH;
     wait_frames(4'b0001, 100000.0);
+
+    // the one-word frame's sync word is counted too, since an apply keeps SYNC_COUNT
+    info_memory[case_channel_base + 3] = info(case_channel_base + 3) + 1;
     check_final(1'b1, 4'b0001);
   endtask
 
@@ -1483,12 +1525,16 @@ module tmrx_tb;
   localparam int PHASE_LAST       = 2;
   localparam int PHASE_BOTH_FULL  = 3;
   localparam int PHASE_AFTER_LAST = 4;
+  localparam int PHASE_LONG       = 5;
 
   task automatic stall_at(int phase, int delay, output bit reached);
     real start;
     stopped = 1'b0;
     stop_at_last = (phase == PHASE_LAST || phase == PHASE_AFTER_LAST);
-    stop_word = (phase == PHASE_MIDDLE) ? 1 : 0;
+    stop_word = (phase == PHASE_MIDDLE || phase == PHASE_LONG) ? 1 : 0;
+    // a frame of six words or more fills the channel's own output and skid
+    // registers behind the arbiter's
+    stop_min_length = (phase == PHASE_LONG) ? 6 : 0;
     ready_mode = READY_STOP;
     start = $realtime;
     while (!stopped && $realtime - start < 200000.0) core_cycles(16);
@@ -1587,9 +1633,9 @@ module tmrx_tb;
     core_reset_and_resume("core reset back in wideband");
 
     // at each phase of a back-pressured readout
-    for (int phase = PHASE_FIRST; phase <= PHASE_AFTER_LAST + 3; phase++) begin
+    for (int phase = PHASE_FIRST; phase <= PHASE_AFTER_LAST + 4; phase++) begin
       int kind;
-      kind = phase > PHASE_AFTER_LAST ? PHASE_AFTER_LAST : phase;
+      kind = phase == PHASE_AFTER_LAST + 4 ? PHASE_LONG : phase > PHASE_AFTER_LAST ? PHASE_AFTER_LAST : phase;
       restart_playback();
       stall_at(kind, phase - PHASE_AFTER_LAST, reached);
       waiting_frames(waiting);
@@ -1687,9 +1733,9 @@ module tmrx_tb;
     end
 
     // at each phase of a back-pressured readout
-    for (int phase = PHASE_FIRST; phase <= PHASE_AFTER_LAST + 3; phase++) begin
+    for (int phase = PHASE_FIRST; phase <= PHASE_AFTER_LAST + 4; phase++) begin
       int kind;
-      kind = phase > PHASE_AFTER_LAST ? PHASE_AFTER_LAST : phase;
+      kind = phase == PHASE_AFTER_LAST + 4 ? PHASE_LONG : phase > PHASE_AFTER_LAST ? PHASE_AFTER_LAST : phase;
       if (phase != PHASE_FIRST) restart_playback();
       stall_at(kind, phase - PHASE_AFTER_LAST, reached);
       host_reset_and_resume($sformatf("register after a host reset at readout phase %0d", phase), 1'b0);
@@ -1955,7 +2001,7 @@ module tmrx_tb;
         if ((data[5:4] | data[9:8]) == 2'b11) full++;
       end
       polls++;
-    end while (full < 4 && polls < 20);
+    end while (full < 4 && polls < 40);
     if (full < 4) fail("the frame buffers of every channel never filled");
     core_cycles(2500);
 
