@@ -48,7 +48,11 @@ carry the payload that was sent. The cases are listed below.
    * - ``workload``
      - Wideband PM, closed loop with a 4 kHz offset and 2 MHz/s Doppler
        rate, four channels at subcarriers of 1/32, 3/32, 5/32 and 7/32 of
-       the sample rate, frames of 1 to 4 words, 40,000 samples
+       the sample rate, frames of 1, 2, 3 and 6 words, 64,000 samples.
+       Channel 1's decimator output saturates. Channels 2 and 3 leave bit 16
+       out of SYNC_MASK and receive sync words with four errors, which are
+       rejected, and with three errors and one in bit 16, which are
+       accepted.
    * - ``narrowband``
      - The same on clk_nb with the narrowband gains, 15% of the cycles
        without ``dc_valid``
@@ -56,13 +60,15 @@ carry the payload that was sent. The cases are listed below.
      - Wideband FM through the discriminator, channels 0 and 2
    * - ``narrowloop``
      - Loop of 100 Hz at 135 MHz, the narrowest specified, with lock
-       windows of 8,192 samples
+       windows of 8,192 samples and a carrier beyond full scale, so that
+       samples are clipped to the corners of the port
    * - ``switch``
      - One constant sample and the 8,000 words that it produces
    * - ``longframe``
      - One frame of 16,384 bits on channel 0 with the loop open. The
        testbench computes the samples from integer tables in the same steps
-       as the generator.
+       as the generator. A one-word frame is taken first, so that the long
+       frame is written into buffer 1.
 
 2. Checks
 =========
@@ -114,7 +120,7 @@ run times are the processor seconds of the RTL runs under ``signoff``.
      - Sustained wideband PM workload of four channels with random
        ``frm_ready`` stalls. Prints the figures of section 4.
      - DR-6, DR-9
-     - 1.1
+     - 1.7
    * - ``narrowband``
      - Switch to clk_nb, then the narrowband case with gaps in ``dc_valid``
      -
@@ -126,7 +132,7 @@ run times are the processor seconds of the RTL runs under ``signoff``.
    * - ``longframe``
      - A frame of 16,384 bits, with every word at FREQ_BASE
      -
-     - 4.5
+     - 3.6
    * - ``switch``
      - 26 bursts of CLOCK.SELECT writes, a third of them two or three
        writes 0 to 3 clk_host cycles apart, under a constant sample. Every
@@ -140,11 +146,13 @@ run times are the processor seconds of the RTL runs under ``signoff``.
      - Core reset alone in mid-traffic after an odd and an even number of
        applies, with register reads after it. Core reset at each phase of a
        back-pressured readout (first word, middle word, last word, both
-       buffers held, and 0 to 3 cycles after the last word), and at seven
-       points of a buffer handover. Frames waiting before the reset must
+       buffers held, 0 to 3 cycles after the last word, and the second word
+       of a six-word frame, which fills the channel's own output registers),
+       and at seven points of a buffer handover. A core reset in narrowband
+       must bring clk_nb back. Frames waiting before the reset must
        still arrive whole, and each replay after it must match the model.
      - DR-3, DR-4
-     - 2.6
+     - 4.8
    * - ``reset_host``
      - Host reset alone in mid-traffic after an odd and an even number of
        applies: ``dc_freq`` must fall to the reset configuration's
@@ -153,7 +161,7 @@ run times are the processor seconds of the RTL runs under ``signoff``.
        five points of a handover. No frame may arrive between a host reset
        and the next programming.
      - DR-3, DR-4
-     - 4.6
+     - 5.3
    * - ``reset_both``
      - From a random start state (random configuration of the top and all
        channels, random samples and stalls), both resets together for
@@ -162,21 +170,21 @@ run times are the processor seconds of the RTL runs under ``signoff``.
        of a readout. A read waits on ``reg_`` and samples wait on ``dc_`` in
        the first cycle after each release.
      - DR-3, DR-4
-     - 3.0
+     - 2.8
    * - ``poll``
      - Back-to-back status reads during the workload. Each LEVEL,
        PHASE_ERROR, COSTAS_FREQ and BITSYNC_FREQ read must be a value that
        the models held, each FREQ_WORD read a word seen on ``dc_freq``, and
        the counters must never go back.
      - DR-5
-     - 0.9
+     - 1.6
    * - ``stalls``
      - ``frm_ready`` low half the time, then held low until every channel
        holds both buffers, so that frames are dropped. Dropped frames must
        equal FRAMES_DROPPED, and the frames after the stall must follow
        round-robin order.
      - DR-11
-     - 1.1
+     - 1.8
    * - ``narrowloop``
      - Word-by-word comparison with the model at the narrowest loop
      - DR-12
@@ -189,7 +197,7 @@ run times are the processor seconds of the RTL runs under ``signoff``.
      -
      - 0.1
 
-The twelve runs take 20.1 s together. They reach 100% of the RTL's lines
+The twelve runs take 24.1 s together. They reach 100% of the RTL's lines
 and 99.8% of its branches at both levels. Every check was seen to fail on a bad
 input: one frequency word or one frame word changed in a copy of the
 ``workload`` case made that run fail at the word that was changed.
@@ -216,7 +224,7 @@ cycle in which a sample is on the pins to the cycle in which its word is on
      - 12
      - 12, limit 13
    * - ``cycles``
-     - 39,952
+     - 63,952
      -
 
 5. Channel Level
