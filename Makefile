@@ -46,7 +46,7 @@ CHANNEL_VIEW_ODB := $(CHANNEL)/$(CHANNEL_VIEW_STAGE).odb
 
 QT_QPA_PLATFORM := offscreen
 export QT_QPA_PLATFORM PLACE_DENSITY REPAIR_TIMING THREADS FLOW_DIR TECH_LEF CELL_LEF LIB_SLOW LIB_FAST FLOW_HOME \
-  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_DISTANCE SETUP_MARGIN HOLD_MARGIN
+  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_DISTANCE SETUP_MARGIN HOLD_MARGIN ROUTE_ITERATIONS
 
 YOSYS      := yosys -q
 OPENROAD   := openroad -no_init -no_splash -exit
@@ -130,7 +130,7 @@ $(CHANNEL)/grt.odb: $(CHANNEL)/grt.stamp
 	  $(OPENROAD) -log $(CHANNEL)/grt.log $(FLOW_DIR)/route.tcl
 
 $(CHANNEL)/routed.stamp: FORCE | $(CHANNEL)/grt.odb
-	@$(STAMP) $@ $(CHANNEL)/grt.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/detail_route.tcl
+	@$(STAMP) $@ $(CHANNEL)/grt.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/detail_route.tcl ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 $(CHANNEL)/routed.odb: $(CHANNEL)/routed.stamp
 	$(channel-env) THREADS=$(ROUTE_THREADS) START_ODB=$(CHANNEL)/grt.odb \
 	  $(OPENROAD) -log $(CHANNEL)/route.log $(FLOW_DIR)/detail_route.tcl
@@ -144,7 +144,7 @@ $(CHANNEL)/final.odb: $(CHANNEL)/final.stamp
 $(CHANNEL)/gds.stamp: FORCE | $(CHANNEL)/final.odb
 	@$(STAMP) $@ $(CHANNEL)/final.def $(FLOW_DIR)/stream.py
 $(CHANNEL)/final.gds: $(CHANNEL)/gds.stamp
-	klayout -b -r $(FLOW_DIR)/stream.py -rd design=tmrx_channel -rd def=$(CHANNEL)/final.def -rd out=$@ \
+	klayout -b -r $(FLOW_DIR)/stream.py -rd design=tmrx_channel -rd in_def=$(CHANNEL)/final.def -rd out=$@ \
 	  -rd map=$(LAYER_MAP) -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd gds="$(CELL_GDS) $(SRAM_GDS)" \
 	  >$(CHANNEL)/gds.log 2>&1 || { tail $(CHANNEL)/gds.log; exit 1; }
 
@@ -209,7 +209,7 @@ $(TOP)/cts.stamp: FORCE | $(TOP)/placed.odb
 	  $(CHANNEL_LIB) $(CHANNEL_LIB_FAST) CTS=$(CTS_CLUSTER_SIZE),$(CTS_CLUSTER_DIAMETER),$(CTS_DISTANCE) \
 	  MARGINS=$(SETUP_MARGIN),$(HOLD_MARGIN)
 $(TOP)/cts.odb: $(TOP)/cts.stamp
-	$(top-env) CORNERS="slow fast" START_ODB=$(TOP)/placed.odb SDC=constraints/tmrx_wideband.sdc \
+	$(top-env) CTS_MACRO_BALANCE=0 CORNERS="slow fast" START_ODB=$(TOP)/placed.odb SDC=constraints/tmrx_wideband.sdc \
 	  $(OPENROAD) -log $(TOP)/cts.log $(FLOW_DIR)/cts.tcl
 
 $(TOP)/grt.stamp: FORCE | $(TOP)/cts.odb
@@ -219,7 +219,7 @@ $(TOP)/grt.odb: $(TOP)/grt.stamp
 	  $(OPENROAD) -log $(TOP)/grt.log $(FLOW_DIR)/route.tcl
 
 $(TOP)/routed.stamp: FORCE | $(TOP)/grt.odb
-	@$(STAMP) $@ $(TOP)/grt.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/detail_route.tcl
+	@$(STAMP) $@ $(TOP)/grt.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/detail_route.tcl ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 $(TOP)/routed.odb: $(TOP)/routed.stamp
 	$(top-env) THREADS=$(ROUTE_THREADS) START_ODB=$(TOP)/grt.odb \
 	  $(OPENROAD) -log $(TOP)/route.log $(FLOW_DIR)/detail_route.tcl
@@ -233,7 +233,7 @@ $(TOP)/final.odb: $(TOP)/final.stamp
 $(TOP)/gds.stamp: FORCE | $(TOP)/final.odb $(CHANNEL)/final.gds
 	@$(STAMP) $@ $(TOP)/final.def $(CHANNEL)/final.gds $(FLOW_DIR)/stream.py
 $(TOP)/final.gds: $(TOP)/gds.stamp
-	klayout -b -r $(FLOW_DIR)/stream.py -rd design=tmrx -rd def=$(TOP)/final.def -rd out=$@ \
+	klayout -b -r $(FLOW_DIR)/stream.py -rd design=tmrx -rd in_def=$(TOP)/final.def -rd out=$@ \
 	  -rd map=$(LAYER_MAP) -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(CHANNEL_LEF)" \
 	  -rd gds="$(CELL_GDS) $(SRAM_GDS) $(CHANNEL)/final.gds" \
 	  >$(TOP)/gds.log 2>&1 || { tail $(TOP)/gds.log; exit 1; }

@@ -27,8 +27,9 @@ CTS_DISTANCE         ?= 100
 SETUP_MARGIN    ?= 0.05
 HOLD_MARGIN     ?= 0.05
 
-# detailed routing
-ROUTE_THREADS   ?= 8
+# detailed routing: threads and the router's last pass
+ROUTE_THREADS    ?= 8
+ROUTE_ITERATIONS ?= 12
 
 # hand-off views: the channel stage that the top is built on (final, or
 # placed for estimates)

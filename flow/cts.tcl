@@ -12,11 +12,20 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # ----------------------------------------------------------------------------
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take
 # at most 8 sinks and the trunk is rebuffered every CTS_DISTANCE um.
+#
+# At the top, balancing the spine's registers against the channels' clock
+# pins strung over a hundred delay buffers on each leaf and put the tree
+# at 14 ns, so the top's tree is built without that balancing
+# (CTS_MACRO_BALANCE=0) and hold repair takes up the difference.
+set balance {-balance_levels}
+if {[info exists ::env(CTS_MACRO_BALANCE)] && !$::env(CTS_MACRO_BALANCE)} {
+  set balance {-delay_buffer_derate 0 -no_insertion_delay}
+}
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -distance_between_buffers $::env(CTS_DISTANCE) -balance_levels -repair_clock_nets
+  -distance_between_buffers $::env(CTS_DISTANCE) {*}$balance -repair_clock_nets
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 

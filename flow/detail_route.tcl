@@ -3,8 +3,11 @@
 # ============================================================================
 source $::env(FLOW_DIR)/open.tcl
 
-detailed_route -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 \
-  -output_drc $reports/route_drc.rpt -save_guide_updates -verbose 1
+# The router's later passes gain nothing on markers that it cannot remove,
+# so the passes are capped and the markers left are reported.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) -save_guide_updates -verbose 1
 
 # report: markers left by the router, wire length and vias
 set markers 0
