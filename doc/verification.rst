@@ -67,8 +67,8 @@ carry the payload that was sent. The cases are listed below.
    * - ``longframe``
      - One frame of 16,384 bits on channel 0 with the loop open. The
        testbench computes the samples from integer tables in the same steps
-       as the generator. A one-word frame is taken first, so that the long
-       frame is written into buffer 1.
+       as the generator. A one-word frame is taken first, and the long frame
+       is then sent twice, so that it is written into buffer 1 and buffer 0.
 
 2. Checks
 =========
@@ -197,7 +197,7 @@ run times are the processor seconds of the RTL runs under ``signoff``.
      -
      - 0.1
 
-The twelve runs take 24.1 s together. They reach 100% of the RTL's lines
+The twelve runs take about 25 s together. They reach 100% of the RTL's lines
 and 99.8% of its branches at both levels. Every check was seen to fail on a bad
 input: one frequency word or one frame word changed in a copy of the
 ``workload`` case made that run fail at the word that was changed.

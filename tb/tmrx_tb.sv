@@ -1232,8 +1232,10 @@ module tmrx_tb;
     long_payload_words = expected_length[0][0];
     expected_offset[0][1] = expected_offset[0][0];
     expected_length[0][1] = expected_length[0][0];
+    expected_offset[0][2] = expected_offset[0][0];
+    expected_length[0][2] = expected_length[0][0];
     expected_length[0][0] = 1;
-    expected_count[0] = 2;
+    expected_count[0] = 3;
     frame_length[0] = 1;
     reg_write_word(channel_address(0, CH_FRAME), 32'h00030001);
     reg_write_word(channel_address(0, CH_APPLY), 32'h1);
@@ -1250,28 +1252,32 @@ module tmrx_tb;
     wait_drained();
     if (frames_received[0] != 1) fail("the one-word frame did not arrive");
 
-    // the 16,384-bit frame, from a fresh apply of both levels, which also
-    // restarts the lock detector's windows
-    frame_length[0] = 512;
-    reg_write_word(channel_address(0, CH_FRAME), info(5 + 2 * (case_writes - 2)));
-    reg_write_word(channel_address(0, CH_APPLY), 32'h1);
-    reg_write_word(TOP_APPLY, 32'h1);
-    wait_applied(1'b1, 4'b0001, "16,384-bit frame");
-    long_phase = '0;
-    long_position = '0;
-    long_left = int'(info(case_extra_base + 3));
-    stim_mode = STIM_LONG;
-    while (long_left > 0) core_cycles(256);
-    stim_mode = STIM_IDLE;
-    wait_drained();
+    // The 16,384-bit frame twice, each from a fresh apply of both levels,
+    // which also restarts the lock detector's windows. The first goes to
+    // buffer 1 and the second to buffer 0, so that all four SRAMs are read.
+    for (int pass = 0; pass < 2; pass++) begin
+      frame_length[0] = 512;
+      reg_write_word(channel_address(0, CH_FRAME), info(5 + 2 * (case_writes - 2)));
+      reg_write_word(channel_address(0, CH_APPLY), 32'h1);
+      reg_write_word(TOP_APPLY, 32'h1);
+      wait_applied(1'b1, 4'b0001, "16,384-bit frame");
+      long_phase = '0;
+      long_position = '0;
+      long_left = int'(info(case_extra_base + 3));
+      stim_mode = STIM_LONG;
+      while (long_left > 0) core_cycles(256);
+      stim_mode = STIM_IDLE;
+      wait_drained();
+      if (pass == 0) driven += case_words;
+    end
     if (words_matched != case_words + driven) begin
       fail($sformatf("%0d words equal to FREQ_BASE, %0d expected", words_matched, case_words + driven));
     end
     ready_mode = READY_HIGH;
     wait_frames(4'b0001, 100000.0);
 
-    // the one-word frame's sync word is counted too, since an apply keeps SYNC_COUNT
-    info_memory[case_channel_base + 3] = info(case_channel_base + 3) + 1;
+    // the first two frames' sync words are counted too, since an apply keeps SYNC_COUNT
+    info_memory[case_channel_base + 3] = info(case_channel_base + 3) + 2;
     check_final(1'b1, 4'b0001);
   endtask
 
@@ -2207,7 +2213,7 @@ module tmrx_tb;
   // Main
   // ==========================================================================
 
-  real limit_us = 3000.0;
+  real limit_us = 5000.0;
   real powerup_ns = 300.0;
 
   initial begin
