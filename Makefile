@@ -270,7 +270,27 @@ early-channel: $(CHANNEL)/placed.odb
 early-top: $(TOP)/placed.odb
 	signoff run signoff/tmrx.toml --early $< --out $(BUILD)/signoff-early-top
 
-ci: check early
-	signoff run signoff/tmrx.toml --only lock,design,bench --out $(BUILD)/signoff-ci-top
+# CI places both levels on the placed channel's views, in a folder of its own
+CI_BUILD := $(BUILD)/ci
+ci:
+	$(MAKE) BUILD=$(CI_BUILD) CHANNEL_VIEW_STAGE=placed check early
+	signoff run signoff/tmrx_channel.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci-channel
+	signoff run signoff/tmrx.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci-top
+	$(MAKE) switch-test four-state
+
+# ----------------------------------------------------------------------------
+# the project's own tests on RTL, and the whole sign-off
+# ----------------------------------------------------------------------------
+.PHONY: switch-test four-state signoff
+switch-test:
+	$(MAKE) -C tests/clock_switch rtl OUT=$(abspath $(BUILD))/clock_switch
+
+four-state:
+	$(MAKE) -C tests/four_state rtl OUT=$(abspath $(BUILD))/four_state
+
+signoff: channel top
+	signoff run signoff/tmrx_channel.toml --out $(BUILD)/signoff/tmrx_channel
+	signoff run signoff/tmrx.toml --out $(BUILD)/signoff/tmrx
+	$(MAKE) switch-test four-state
 
 FORCE:
