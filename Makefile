@@ -271,11 +271,12 @@ early-top: $(TOP)/placed.odb
 	signoff run signoff/tmrx.toml --early $< --out $(BUILD)/signoff-early-top
 
 # CI places both levels on the placed channel's views, in a folder of its own
-CI_BUILD := $(BUILD)/ci
+CI_BUILD     := $(BUILD)/ci
+SIGNOFF_JOBS ?= 8
 ci:
 	$(MAKE) BUILD=$(CI_BUILD) CHANNEL_VIEW_STAGE=placed check early
-	signoff run signoff/tmrx_channel.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci-channel
-	signoff run signoff/tmrx.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci-top
+	signoff run signoff/tmrx_channel.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff-ci-channel
+	signoff run signoff/tmrx.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff-ci-top
 	$(MAKE) switch-test four-state
 
 # ----------------------------------------------------------------------------
