@@ -36,7 +36,7 @@ of each.
      - A select written during a switch is taken only once that switch has
        completed. CLOCK.SWITCHING reports the switch on clk_host.
      - Clock switch test (select writes 1 to 10 clk_host cycles apart), and
-       the bench run of back-to-back select writes
+       the bench runs ``switch`` and ``meet``
    * - DR-3
      - A core reset during a back-pressured readout clears the writer's full
        flag, and the writer reuses the buffer being read, so ``frm_`` carries
@@ -45,8 +45,8 @@ of each.
      - Four-phase handshake of levels per buffer (writer's full, reader's
        busy), free to the writer only when both are low. Every frame is
        delivered whole or discarded whole.
-     - Bench runs with a core reset and a host reset at each phase of a
-       back-pressured readout, checking every frame whole
+     - Bench runs ``reset_core``, ``reset_host`` and ``reset_both``, with
+       each reset at each phase of a back-pressured readout
    * - DR-4
      - With an apply toggle reset to 0 on both sides, a host reset alone
        after one apply makes the core load defaults, and after two applies
@@ -55,22 +55,22 @@ of each.
      - The host side issues an apply of its own when either reset ends, so
        the core side's configuration equals the registers. A write that
        meets an apply in flight is held until it is taken.
-     - Bench runs resetting each side alone after an odd and an even number
-       of applies, then checking behaviour and register reads
+     - Bench runs ``reset_core`` and ``reset_host``, each after an odd and
+       an even number of applies
    * - DR-5
      - The level steps from 0x0FFF to 0x1000 and per-bit synchronizers
        capture 0x1FFF, a value never produced.
      - serious
      - Every multi-bit status word crosses as held data on a synchronized
        toggle.
-     - Bench run polling status registers while they change
+     - Bench run ``poll``
    * - DR-6
      - Three micro-rotations per stage need 6.95 to 8.5 ns against 7.407 ns.
      - serious
      - Two micro-rotations per stage, fold merged with micro-rotation 0,
        twelve loop stages against the limit of 13.
-     - Placed timing of the top at the slow corner, and the bench's
-       ``loop_latency_cycles`` figure
+     - Placed timing of the top at the slow corner (run r05), and the
+       bench's ``loop_latency_cycles`` figure
    * - DR-7
      - With the block's registers at about 4.0 ns and the neighbour at
        5.1 ns, ``dc_freq`` changes 0.6 ns before the neighbour's edge.
@@ -93,30 +93,57 @@ of each.
        16-bit phase.
      - minor
      - Fifteen micro-rotations.
-     - Model phase accuracy check and the bench's word-by-word comparison
-       of ``dc_freq``
+     - The bench's word-by-word comparison of ``dc_freq`` with the model in
+       every run
    * - DR-10
      - The west budget after uncertainty and OCV is about 1.9 ns, not
        2.37 ns, and the source chain takes about 0.8 ns.
      - minor
      - Budgets restated in the Specification, section 10.
-     - Placed timing of the west ports
+     - Placed timing of the west ports (run r05)
    * - DR-11
      - Without a last-word flag the arbiter can split a frame at a reader
        bubble or wait a whole frame for the next start of frame.
      - minor
      - ``fo_last`` added to the channel's frame port.
-     - Bench run with ``frm_ready`` stalls and reader bubbles
+     - Bench run ``stalls``
    * - DR-12
      - 40-bit integrators leave too few fraction bits for a loop of about
        100 Hz.
      - minor
      - Bandwidth range stated and integrator widths derived in the Carrier
        Loop document.
-     - Bench run at the narrowest loop bandwidth against the model
+     - Bench run ``narrowloop``
 
 2. State of Each Finding
 ========================
 
-The state of the covering tests and runs is given in the README's table of
-open items and in the Verification document.
+The state of each finding's covering tests is given below, from the runs of
+the testbench on RTL (commit 666cc18), the clock switch test on RTL and the
+placement runs recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - State
+   * - DR-1
+     - Open. The scan muxes are in the RTL and the top's early sign-off in
+       scan_shift passes its constraint checks. The whole sign-off run and
+       the scan shift simulation have not been made.
+   * - DR-2
+     - Covered. The clock switch test passes on RTL (shortest phase
+       3.7035 ns, longest switch 4.94 clk_nb cycles) and fails with the
+       interlock removed. The netlist run is still to be made.
+   * - DR-3, DR-4, DR-5
+     - Covered. The bench runs pass on RTL.
+   * - DR-6, DR-10
+     - Covered at placement (top worst slack +0.001 ns in wideband). The
+       routed timing is still to be measured.
+   * - DR-7
+     - Open. The flat timing script has not been written.
+   * - DR-8
+     - Covered at zero delay by the clock switch test. The pulse-width
+       slack of static timing needs the whole sign-off run.
+   * - DR-9, DR-11, DR-12
+     - Covered. The bench runs pass on RTL.
