@@ -29,7 +29,7 @@ HOLD_MARGIN     ?= 0.05
 
 # detailed routing: threads and the router's last pass
 ROUTE_THREADS    ?= 8
-ROUTE_ITERATIONS ?= 12
+ROUTE_ITERATIONS ?= 5
 
 # hand-off views: the channel stage that the top is built on (final, or
 # placed for estimates)
