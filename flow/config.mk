@@ -27,6 +27,11 @@ CTS_DISTANCE         ?= 100
 SETUP_MARGIN    ?= 0.05
 HOLD_MARGIN     ?= 0.05
 
+# global routing: congested gcells that detailed routing may start with,
+# and timing repair on the global routes
+GRT_CONGESTION_LIMIT ?= 0
+GRT_REPAIR           ?= 1
+
 # detailed routing: threads and the router's last pass
 ROUTE_THREADS    ?= 8
 ROUTE_ITERATIONS ?= 5

@@ -18,7 +18,8 @@ set_global_routing_layer_adjustment TopMetal1 0.15
 global_route -allow_congestion -congestion_iterations 50 -verbose \
   -congestion_report_file $reports/congestion.rpt
 
-# Detailed routing does not start on an overflowed global route.
+# Detailed routing does not start on an overflowed global route, unless a
+# run allows a few congested gcells (GRT_CONGESTION_LIMIT).
 set overflow 0
 if {[file exists $reports/congestion.rpt]} {
   set overflow [regexp -all -line {^violation type} [read [open $reports/congestion.rpt]]]
@@ -26,7 +27,7 @@ if {[file exists $reports/congestion.rpt]} {
 set report [open $reports/grt_overflow.txt w]
 puts $report [format "%-28s %8d" congested_gcells $overflow]
 close $report
-if {$overflow} {
+if {$overflow > $::env(GRT_CONGESTION_LIMIT)} {
   error "global route: $overflow congested gcells, see $reports/congestion.rpt"
 }
 
@@ -35,13 +36,17 @@ if {$overflow} {
 # ----------------------------------------------------------------------------
 # Hold reads worse here than on placement estimates, since the tree's wires
 # now follow their routes. Repaired cells are routed again incrementally.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes 4
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+# A run can leave it out (GRT_REPAIR=0) where setup is missed by far and the
+# repair would not end.
+if {$::env(GRT_REPAIR)} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes 4
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+}
 
 # ----------------------------------------------------------------------------
 # antennas

@@ -66,8 +66,78 @@ The router is now capped at five passes (``ROUTE_ITERATIONS``), which reach
 the same count in about a third of the time, and the markers that remain
 are listed in the sign-off's pending rows.
 
-5. Not checked
+The third run, capped at five passes, ended in 14 minutes with 431 markers
+(``reports/route_drc.rpt``).
+
+5. Figures
+==========
+
+The figures at each stage are listed below (wideband, both corners in one
+session, 5% derates). The final column is on parasitics extracted with the
+kit's rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Placement
+     - Clock tree
+     - Global route
+     - Final
+   * - Worst setup slack, slow (ns)
+     - +0.581
+     - +0.429
+     - +0.063
+     - +0.945
+   * - Worst hold slack, fast (ns)
+     - -0.215
+     - +0.050
+     - +0.050
+     - +0.001
+   * - Worst hold slack, slow (ns)
+     - -0.524
+     - +0.122
+     - +0.161
+     - +0.063
+   * - clk_core insertion, slow, mean (min to max) (ns)
+     - ideal
+     - 2.34 (2.11 to 2.82)
+     - 2.55 (2.28 to 2.96)
+     - 2.29 (2.00 to 2.85)
+   * - clk_core skew, slow and fast (ns)
+     - ideal
+     - 0.71, 0.27
+     - 0.67, 0.34
+     - 0.84, 0.40
+   * - clk_host skew, slow (ns)
+     - ideal
+     - 0.16
+     - 0.34
+     - 0.40
+   * - Cells without fill, cell area (um2)
+     - 19,297, 340,879
+     - 20,832, 372,041
+     - 20,991, 374,285
+     - 20,991, 374,285
+   * - Utilization
+     - 0.534
+     - 0.557
+     - 0.559
+     - 0.559
+   * - Overflow, router markers
+     -
+     -
+     - 0
+     - 431
+
+The insertion lies in the plan's window of 2.0 to 2.4 ns, and the skew
+misses the channel's target of 0.3 ns at both corners. The GDS has 47
+masters, each with its layout (``make channel-gds``). The views were
+written from the final database in one session a corner, on extracted
+parasitics, without the clock ports' driver.
+
+6. Not checked
 ==============
 
-The cause of the markers at the SRAM pins was not found. Figures after the
-detailed route are in the runs table.
+The cause of the markers at the SRAM pins was not found. The skew was not
+worked on. The sign-off run's verdicts are in the pending list.

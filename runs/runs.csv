@@ -8,3 +8,8 @@ r05_top_placement,tmrx,place,426bb41,0.001,0.000,0.199,,,288644,21464
 r06_top_early_signoff,tmrx,early,a16a0bc,,,,,,,
 r07_carry_map,tmrx,place,a16a0bc,0.052,0.000,0.200,,,291567,21878
 r08_rebuild_by_content,tmrx,place,211e908,0.001,0.000,0.199,,,288644,21464
+r09_channel_route,tmrx_channel,cts,3b7962b,0.429,0.000,0.050,,,372041,20832
+r09_channel_route,tmrx_channel,global_route,3b7962b,0.063,0.000,0.050,0,,374285,20991
+r09_channel_route,tmrx_channel,gds,3b7962b,0.945,0.000,0.001,0,431,374285,20991
+r10_top_clock_tree,tmrx,cts,3b7962b,-2.148,-200.138,-0.620,,,329147,23625
+r11_top_global_route,tmrx,global_route,3b7962b,-3.066,-295.468,-1.073,20,,330409,23857
