@@ -268,7 +268,7 @@ early-channel: $(CHANNEL)/placed.odb
 	signoff run signoff/tmrx_channel.toml --early $< --out $(BUILD)/signoff-early-channel
 
 early-top: $(TOP)/placed.odb
-	signoff run signoff/tmrx.toml --early $< --out $(BUILD)/signoff-early-top
+	signoff run signoff/tmrx.toml -D channel=$(CHANNEL) --early $< --out $(BUILD)/signoff-early-top
 
 # CI places both levels on the placed channel's views, in a folder of its own
 CI_BUILD     := $(BUILD)/ci

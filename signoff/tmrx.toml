@@ -4,6 +4,10 @@
 include = "signoff/tmrx.limits.toml"
 design  = "design.json"
 
+# the hardened channel's build folder; CI places the levels in a folder of its own
+[vars]
+channel = "build/tmrx_channel"
+
 [files]
 synth = "build/tmrx/synth.v"
 odb   = "build/tmrx/final.odb"
@@ -32,9 +36,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "tmrx_channel"
-lef  = "build/tmrx_channel/tmrx_channel.lef"
-gds  = "build/tmrx_channel/final.gds"
-lib  = { slow = "build/tmrx_channel/tmrx_channel_slow.lib", typical = "build/tmrx_channel/tmrx_channel_typical.lib", fast = "build/tmrx_channel/tmrx_channel_fast.lib" }
+lef  = "$channel/tmrx_channel.lef"
+gds  = "$channel/final.gds"
+lib  = { slow = "$channel/tmrx_channel_slow.lib", typical = "$channel/tmrx_channel_typical.lib", fast = "$channel/tmrx_channel_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # scan
