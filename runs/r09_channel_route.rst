@@ -136,8 +136,46 @@ masters, each with its layout (``make channel-gds``). The views were
 written from the final database in one session a corner, on extracted
 parasitics, without the clock ports' driver.
 
-6. Not checked
+6. Sign-off
+===========
+
+``signoff run signoff/tmrx_channel.toml -j 4 --out build/signoff-channel``
+was started on the GDS and had reported the checks below when it was
+stopped at the deadline, before timing, DRC, IR drop, the benches on the
+netlists, coverage and mutants had ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figure
+   * - lock, design, size, structure, equiv
+     - PASS
+     -
+   * - placement
+     - PASS
+     - 3 of 3 items
+   * - power
+     - PASS
+     - 4 of 4 items
+   * - routing
+     - FAIL
+     - 183 shorts on Metal4, 99 on TopMetal1, 63 traced shorts
+   * - lvs
+     - FAIL
+     - 3 shorts
+   * - antenna
+     - FAIL
+     - 8 nets, worst ratio 260.88 against 200
+
+The shorts lie over SRAM 3 and its pin channel, between signal wires and
+the SRAM grid's supply shapes on Metal4, Metal5 and TopMetal1, which is
+where the router's markers were.
+
+7. Not checked
 ==============
 
-The cause of the markers at the SRAM pins was not found. The skew was not
-worked on. The sign-off run's verdicts are in the pending list.
+The cause of the shorts over the SRAMs was not found. The skew was not
+worked on. Timing, DRC, IR drop and the netlist benches were not
+judged by sign-off. The figures of section 5 are the flow's own.
