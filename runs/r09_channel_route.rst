@@ -159,6 +159,12 @@ netlists, coverage and mutants had ended.
    * - power
      - PASS
      - 4 of 4 items
+   * - crossings
+     - PASS
+     - 10 of 10 items
+   * - coverage
+     - PASS
+     - 3 of 3 items
    * - routing
      - FAIL
      - 183 shorts on Metal4, 99 on TopMetal1, 63 traced shorts
