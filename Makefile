@@ -289,9 +289,42 @@ switch-test:
 four-state:
 	$(MAKE) -C tests/four_state rtl OUT=$(abspath $(BUILD))/four_state
 
+# Channel utilization, the plain routing channels between the top's
+# partitions and both levels' IR drops summed, each with the specification's
+# bound in percent or um. Every check runs, and any miss fails the target.
+.PHONY: layout-targets
+layout-targets: OUT                 = $(BUILD)/layout_targets
+layout-targets: CHANNEL_ODB         = $(CHANNEL)/final.odb
+layout-targets: TOP_ODB             = $(TOP)/final.odb
+layout-targets: SIGNOFF_OUT         = $(BUILD)/signoff
+layout-targets: UTILIZATION_MIN     = 50
+layout-targets: UTILIZATION_MAX     = 54
+layout-targets: ROUTING_CHANNEL_MAX = 40
+layout-targets: IR_DROP_MAX         = 3
+layout-targets:
+	mkdir -p $(OUT)
+	rm -f $(OUT)/*.rows $(OUT)/summary.txt
+	status=0; \
+	ODB=$(CHANNEL_ODB) OUT=$(OUT) UTILIZATION_MIN=$(UTILIZATION_MIN) UTILIZATION_MAX=$(UTILIZATION_MAX) \
+	  $(OPENROAD) $(FLOW_DIR)/channel_utilization.tcl >$(OUT)/utilization.log 2>&1 || status=1; \
+	ODB=$(TOP_ODB) OUT=$(OUT) ROUTING_CHANNEL_MAX=$(ROUTING_CHANNEL_MAX) \
+	  $(OPENROAD) $(FLOW_DIR)/routing_channels.tcl >$(OUT)/routing_channels.log 2>&1 || status=1; \
+	python3 $(FLOW_DIR)/ir_sum.py --out $(OUT) --max $(IR_DROP_MAX) \
+	  $(SIGNOFF_OUT)/tmrx_channel $(SIGNOFF_OUT)/tmrx >$(OUT)/ir_sum.log 2>&1 || status=1; \
+	for check in utilization routing_channels ir_sum; do \
+	  test -s $(OUT)/$$check.rows || { status=1; \
+	    printf '%s\t-\t-\tFAIL\tno result, see %s\n' $$check $(OUT)/$$check.log >$(OUT)/$$check.rows; }; \
+	done; \
+	cat $(OUT)/utilization.rows $(OUT)/routing_channels.rows $(OUT)/ir_sum.rows \
+	  | awk -F'\t' 'BEGIN {printf "%-44s %-11s %-15s %-6s %s\n", "target", "figure", "bound", "result", "basis"} \
+	                {printf "%-44s %-11s %-15s %-6s %s\n", $$1, $$2, $$3, $$4, $$5}' >$(OUT)/summary.txt; \
+	cat $(OUT)/summary.txt; \
+	cat $(OUT)/*.rows | awk -F'\t' '$$4 != "PASS" {missed = 1} END {exit missed}' || status=1; \
+	exit $$status
+
 signoff: channel top
 	signoff run signoff/tmrx_channel.toml --out $(BUILD)/signoff/tmrx_channel
 	signoff run signoff/tmrx.toml --out $(BUILD)/signoff/tmrx
-	$(MAKE) switch-test four-state
+	$(MAKE) switch-test four-state layout-targets
 
 FORCE:
