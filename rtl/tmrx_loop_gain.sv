@@ -39,7 +39,14 @@ module tmrx_loop_gain #(
 
   // stage 11, sum and shift; 2047 times -32768 still fits 27 bits
   assign shift = gain[15:11];
-  assign product = 27'(product_low) + (27'(product_high) <<< 6);
+  // The sum takes the log-depth adder: as an inferred add it was the top's
+  // worst path at placement (run r05, slack +0.001 ns at the slow corner).
+  tmrx_prefix_add #(.WIDTH(27)) u_product_sum (
+    .a        (27'(product_low)),
+    .b        (27'(product_high) <<< 6),
+    .carry_in (1'b0),
+    .sum      (product)
+  );
   assign aligned = (27 + ALIGN)'(product) <<< ALIGN;
 
   always_ff @(posedge clk or negedge rst_n) begin
