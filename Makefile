@@ -43,6 +43,9 @@ CHANNEL_LEF      := $(CHANNEL)/tmrx_channel.lef
 CHANNEL_LIB      := $(CHANNEL)/tmrx_channel_slow.lib
 CHANNEL_LIB_FAST := $(CHANNEL)/tmrx_channel_fast.lib
 CHANNEL_VIEW_ODB := $(CHANNEL)/$(CHANNEL_VIEW_STAGE).odb
+# the channel's clock arrivals at the stage of its views (final or placed
+# estimates), whose clk_core mean the top's tree counts at the channel pins
+CHANNEL_CLOCKS   := $(CHANNEL)/reports/$(if $(filter final,$(CHANNEL_VIEW_STAGE)),final,cts)_clocks.txt
 
 QT_QPA_PLATFORM := offscreen
 export QT_QPA_PLATFORM PLACE_DENSITY REPAIR_TIMING THREADS FLOW_DIR TECH_LEF CELL_LEF LIB_SLOW LIB_FAST FLOW_HOME \
@@ -117,10 +120,12 @@ $(CHANNEL)/placed.odb: $(CHANNEL)/place.stamp
 	  $(OPENROAD) -log $(CHANNEL)/place.log $(FLOW_DIR)/place.tcl
 
 $(CHANNEL)/cts.stamp: FORCE | $(CHANNEL)/placed.odb
-	@$(STAMP) $@ $(CHANNEL)/placed.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/timing.tcl $(CHANNEL_SDC) \
-	  CTS=$(CTS_CLUSTER_SIZE),$(CTS_CLUSTER_DIAMETER),$(CTS_DISTANCE) MARGINS=$(SETUP_MARGIN),$(HOLD_MARGIN)
+	@$(STAMP) $@ $(CHANNEL)/placed.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_balance.tcl \
+	  $(FLOW_DIR)/timing.tcl $(CHANNEL_SDC) CTS=$(CTS_CLUSTER_SIZE),$(CTS_CLUSTER_DIAMETER),$(CTS_DISTANCE) \
+	  MARGINS=$(SETUP_MARGIN),$(HOLD_MARGIN) TARGET=$(CTS_TARGET_CHANNEL),$(CTS_TOLERANCE)
 $(CHANNEL)/cts.odb: $(CHANNEL)/cts.stamp
 	$(channel-env) CORNERS="slow fast" START_ODB=$(CHANNEL)/placed.odb SDC=constraints/tmrx_channel_wideband.sdc \
+	  CTS_TARGET=$(CTS_TARGET_CHANNEL) CTS_TOLERANCE=$(CTS_TOLERANCE) \
 	  $(OPENROAD) -log $(CHANNEL)/cts.log $(FLOW_DIR)/cts.tcl
 
 $(CHANNEL)/grt.stamp: FORCE | $(CHANNEL)/cts.odb
@@ -205,11 +210,14 @@ $(TOP)/placed.odb: $(TOP)/place.stamp
 	  $(OPENROAD) -log $(TOP)/place.log $(FLOW_DIR)/place.tcl
 
 $(TOP)/cts.stamp: FORCE | $(TOP)/placed.odb
-	@$(STAMP) $@ $(TOP)/placed.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/timing.tcl $(TOP_SDC) \
-	  $(CHANNEL_LIB) $(CHANNEL_LIB_FAST) CTS=$(CTS_CLUSTER_SIZE),$(CTS_CLUSTER_DIAMETER),$(CTS_DISTANCE) \
-	  MARGINS=$(SETUP_MARGIN),$(HOLD_MARGIN)
+	@$(STAMP) $@ $(TOP)/placed.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_balance.tcl \
+	  $(FLOW_DIR)/timing.tcl $(TOP_SDC) $(CHANNEL_LIB) $(CHANNEL_LIB_FAST) $(CHANNEL_CLOCKS) \
+	  CTS=$(CTS_CLUSTER_SIZE),$(CTS_CLUSTER_DIAMETER),$(CTS_DISTANCE) \
+	  MARGINS=$(SETUP_MARGIN),$(HOLD_MARGIN) TARGET=$(CTS_TARGET_TOP),$(CTS_TOLERANCE)
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(top-env) CTS_MACRO_BALANCE=0 CORNERS="slow fast" START_ODB=$(TOP)/placed.odb SDC=constraints/tmrx_wideband.sdc \
+	  CTS_TARGET=$(CTS_TARGET_TOP) CTS_TOLERANCE=$(CTS_TOLERANCE) \
+	  CTS_MACRO_OFFSETS="tmrx_channel $$(awk '$$1 == "clk_core" && $$2 == "slow" {print $$5}' $(CHANNEL_CLOCKS))" \
 	  $(OPENROAD) -log $(TOP)/cts.log $(FLOW_DIR)/cts.tcl
 
 $(TOP)/grt.stamp: FORCE | $(TOP)/cts.odb
@@ -275,8 +283,8 @@ CI_BUILD     := $(BUILD)/ci
 SIGNOFF_JOBS ?= 8
 ci:
 	$(MAKE) BUILD=$(CI_BUILD) CHANNEL_VIEW_STAGE=placed check early
-	signoff run signoff/tmrx_channel.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff-ci-channel
-	signoff run signoff/tmrx.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff-ci-top
+	signoff run signoff/tmrx_channel.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci-channel
+	signoff run signoff/tmrx.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci-top
 	$(MAKE) switch-test four-state
 
 # ----------------------------------------------------------------------------

@@ -198,7 +198,7 @@ foreach net {VDD VSS} {
   if {$term eq "NULL"} continue
   foreach pin [$term getBPins] { foreach shape [$pin getBoxes] { dict set supply_layers [[$shape getTechLayer] getName] 1 } }
 }
-result [expr {$top_name eq "TopMetal1" && [dict keys $supply_layers] eq $supply_layer}] routing_layers \
+result [expr {$top_name eq "Metal5" && [dict keys $supply_layers] eq $supply_layer}] routing_layers \
   "signals up to $top_name, supply pins on [join [dict keys $supply_layers] {, }]"
 
 # ============================================================================

@@ -10,8 +10,11 @@ THREADS         ?= 4
 CLOCK_GATE_MIN  ?= 8
 ADDER_MAP       ?=
 
-# floorplan: empty until RTL freeze, then the channel's fixed width and height
-CHANNEL_OUTLINE ?=
+# floorplan: the channel's fixed width and height in um, set at RTL freeze
+# from the routed channel of run r09 (374,285 um2 of cells without fill and
+# four SRAMs of 96,267 um2) at 52% utilization; empty sizes it from the
+# synthesized netlist
+CHANNEL_OUTLINE ?= 1452.00 1009.26
 
 # placement: target density and setup repair
 PLACE_DENSITY   ?= 0.60
@@ -22,6 +25,13 @@ REPAIR_TIMING   ?= 1
 CTS_CLUSTER_SIZE     ?= 8
 CTS_CLUSTER_DIAMETER ?= 60
 CTS_DISTANCE         ?= 100
+
+# insertion target of clk_core at the slow corner and the band around it
+# that the padding of the built tree aims for, in ns: the channel's inner
+# share of the plan's 4.5 ns, and the block's target at the top
+CTS_TARGET_CHANNEL ?= 2.40
+CTS_TARGET_TOP     ?= 4.50
+CTS_TOLERANCE      ?= 0.10
 
 # timing repair after the tree, in ns
 SETUP_MARGIN    ?= 0.05

@@ -29,6 +29,21 @@ clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_bu
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
+# The built tree is then padded toward the level's clk_core insertion target
+# (CTS_TARGET, slow corner), with hardened blocks' clock pins counted at their
+# inner mean insertion (CTS_MACRO_OFFSETS: master and ns, from the block's
+# routed clock report). See clock_balance.tcl.
+if {[info exists ::env(CTS_TARGET)] && $::env(CTS_TARGET) ne ""} {
+  source $::env(FLOW_DIR)/clock_balance.tcl
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  unset_case_analysis [get_ports scan_en]
+  estimate_parasitics -placement
+  set offsets [expr {[info exists ::env(CTS_MACRO_OFFSETS)] ? $::env(CTS_MACRO_OFFSETS) : {}}]
+  balance_clock_tree clk_core clk_core $::env(CTS_TARGET) $::env(CTS_TOLERANCE) $offsets 5 \
+    $reports/cts_balance.txt
+}
+
 # Port budgets count from the tree's mean arrival, so the constraints are
 # read again once it exists.
 set ::clock_tree_built 1

@@ -60,9 +60,12 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-# Signals route on Metal2 to TopMetal1. TopMetal2 carries the top's power.
+# Signals route on Metal2 to Metal5. TopMetal1 carries the supply straps
+# and the channel's supply pins, and TopMetal2 the top's power. TopMetal1's
+# track pitch (2.28 um) is below its width and spacing (3.28 um), and the
+# first routed channel had 200 TopMetal1 shorts and spacings over SRAM 3.
 $block setMinRoutingLayer [[[ord::get_db_tech] findLayer Metal2] getRoutingLevel]
-$block setMaxRoutingLayer [[[ord::get_db_tech] findLayer TopMetal1] getRoutingLevel]
+$block setMaxRoutingLayer [[[ord::get_db_tech] findLayer Metal5] getRoutingLevel]
 
 # ----------------------------------------------------------------------------
 # SRAM column
@@ -71,8 +74,9 @@ $block setMaxRoutingLayer [[[ord::get_db_tech] findLayer TopMetal1] getRoutingLe
 # edge up, as two pairs. Each pair has its lower SRAM mirrored (MX) below an
 # upright one, so both pin rows, which lie on the macro's lower edge, face a
 # shared pin channel that opens east toward the logic. Buffer 0 (SRAM 0 and
-# 1) forms the lower pair.
-set pin_channel 60.0
+# 1) forms the lower pair. The pin channel is 100 um high: its mouth carries
+# about 180 SRAM nets east, and at 60 um the global route overflowed there.
+set pin_channel 100.0
 set srams [lsort -dictionary [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}
 }]]
@@ -90,6 +94,25 @@ foreach name $srams index {0 1 2 3} {
   set y     [expr {$pair * $pair_height + $upper * ($sram_height + $pin_channel)}]
   place_macro -macro_name $name -location "0 $y" -orientation [expr {$upper ? "R0" : "MX"}] -exact
   [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Metal4 over an SRAM is its supply pins and obstructions, with gaps between
+# them that the router took for tracks: the first routed channel crossed
+# SRAM 3 on Metal4 and shorted its VSS! pins. A routing obstruction closes
+# Metal4 over each SRAM but for a 4 um strip along its pin edge, so signals
+# cross the SRAMs on Metal5 only.
+set metal4   [[ord::get_db_tech] findLayer Metal4]
+set pin_strip 4.0
+foreach name $srams {
+  set box [[$block findInst $name] getBBox]
+  set y1 [$box yMin]
+  set y2 [$box yMax]
+  if {[[$block findInst $name] getOrient] eq "R0"} {
+    set y1 [expr {$y1 + round($pin_strip * $dbu)}]
+  } else {
+    set y2 [expr {$y2 - round($pin_strip * $dbu)}]
+  }
+  odb::dbObstruction_create $block $metal4 [$box xMin] $y1 [$box xMax] $y2
 }
 
 # Global placement keeps logic out of the pin channels, which the SRAM nets

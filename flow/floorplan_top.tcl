@@ -39,9 +39,12 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-# Signals route on Metal2 to TopMetal1. TopMetal2 carries the top's power.
+# Signals route on Metal2 to Metal5. TopMetal1 carries the supply straps
+# and the channel's supply pins, and TopMetal2 the top's power. TopMetal1's
+# track pitch (2.28 um) is below its width and spacing (3.28 um), and the
+# first routed channel had 200 TopMetal1 shorts and spacings over SRAM 3.
 $block setMinRoutingLayer [[[ord::get_db_tech] findLayer Metal2] getRoutingLevel]
-$block setMaxRoutingLayer [[[ord::get_db_tech] findLayer TopMetal1] getRoutingLevel]
+$block setMaxRoutingLayer [[[ord::get_db_tech] findLayer Metal5] getRoutingLevel]
 
 # ----------------------------------------------------------------------------
 # channels
@@ -130,6 +133,42 @@ set south        [concat [port_names {scan_in*}] {clk_scan scan_en scan_mode} [p
 set gap_middle   [expr {$margin + $channel_width + $gap / 2}]
 set pitch        1.44
 place_row $south 0 [expr {$gap_middle - ([llength $south] - 1) * $pitch / 2}] $pitch {Metal2 Metal4}
+
+# ----------------------------------------------------------------------------
+# clock roots
+# ----------------------------------------------------------------------------
+# The clock switch's gates, OR and scan muxes stand at the spine's west end,
+# beside the source pins, so that clk_core's tree starts where its sources
+# enter; clk_host's scan mux stands at the east end beside its pin. Left to
+# global placement, the switch went to the middle of the spine, 1.5 mm from
+# its sources. The cells are placed on rows and kept there (FIRM).
+proc place_cells {names x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_y [expr {round($y * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] <= $row_y && $row_y < [$box yMax] && [$box xMin] <= round($x * $dbu) && round($x * $dbu) < [$box xMax]} {
+      set row_y [$box yMin]
+      set orient [$row getOrient]
+      break
+    }
+  }
+  set site [expr {round(0.48 * $dbu)}]
+  set at [expr {(round($x * $dbu) / $site) * $site}]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "floorplan: clock cell $name not found" }
+    $inst setOrient $orient
+    $inst setLocation $at $row_y
+    $inst setPlacementStatus FIRM
+    set at [expr {$at + [[$inst getMaster] getWidth] + 2 * $site}]
+  }
+}
+place_cells {u_scan_mux_wb.u_mux u_scan_mux_nb.u_mux u_clock_switch.u_gate_wb.u_gate
+             u_clock_switch.u_gate_nb.u_gate u_clock_switch.u_or.u_or
+             u_clock_switch.u_scan_mux_core.u_mux} [expr {$margin + 10.0}] $spine_middle
+place_cells {u_scan_mux_host.u_mux} [expr {$width - $margin - 20.0}] $spine_middle
 
 # ----------------------------------------------------------------------------
 # report and checkpoint

@@ -14,7 +14,7 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # Cells spread to the target density, which leaves room for repair buffers
 # and the clock tree on top of the 52% utilization.
 set density $::env(PLACE_DENSITY)
-set_routing_layers -signal Metal2-TopMetal1
+set_routing_layers -signal Metal2-Metal5
 global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
 
 # chains by placement, then supplies of the cells that stitching added

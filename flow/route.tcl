@@ -8,12 +8,11 @@ read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 
 # Crowding Metal2 slows detailed routing most, so it keeps the most room.
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2    0.65
 set_global_routing_layer_adjustment Metal3    0.50
 set_global_routing_layer_adjustment Metal4    0.15
 set_global_routing_layer_adjustment Metal5    0.15
-set_global_routing_layer_adjustment TopMetal1 0.15
 
 global_route -allow_congestion -congestion_iterations 50 -verbose \
   -congestion_report_file $reports/congestion.rpt
@@ -51,7 +50,7 @@ if {$::env(GRT_REPAIR)} {
 # ----------------------------------------------------------------------------
 # antennas
 # ----------------------------------------------------------------------------
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_antennas -report_file $reports/grt_antennas.txt
 check_placement -verbose
 global_connect

@@ -1,0 +1,246 @@
+# ============================================================================
+# clock_balance.tcl : pad a built clock tree toward one insertion target
+# ============================================================================
+# The tree builder balances gated branches against free ones only coarsely,
+# and it does not reach an insertion target. After the tree is built, these
+# procedures measure the clock arrival at every sink at the slow corner
+# (registers, clock pins of SRAMs and of hardened blocks, the latter plus
+# the block's own mean insertion), walk the tree from its root, and put
+# delay where a whole branch arrives early: as high in the tree as the
+# branch's earliest-needing sink allows, so that few cells are added. A
+# branch whose sinks are all late loses the top buffer of its single-fanout
+# chain, or else is moved one buffer up the tree. Rounds repeat with fresh
+# timing.
+
+namespace eval ::clock_balance {
+  variable pad_cells  {sg13g2_dlygate4sd3_1 0.70 sg13g2_buf_2 0.15}
+  variable added      0
+  variable removed    0
+
+  # slow-corner arrival of the clock's active edge at each sink pin, by
+  # full pin name; hardened blocks' pins carry their inner insertion
+  proc arrivals {clock offsets} {
+    sta::worst_slack_cmd max
+    set found {}
+    foreach pin [sta::all_registers -clock_pins] {
+      set vertex [lindex [$pin vertices] 0]
+      set edge [::clock_arrival::active_edge $vertex]
+      if {$edge eq ""} { set edge rise }
+      set times [::clock_arrival::at_vertex $vertex $edge]
+      if {![dict exists $times $clock]} continue
+      set corners [dict get $times $clock]
+      set corner [expr {[dict exists $corners slow] ? "slow" : [lindex [dict keys $corners] 0]}]
+      set name [get_full_name $pin]
+      set time [expr {[sta::time_sta_ui [dict get $corners $corner]]}]
+      set master [[$pin instance] cell]
+      if {[dict exists $offsets [get_name $master]]} {
+        set time [expr {$time + [dict get $offsets [get_name $master]]}]
+      }
+      dict set found $name $time
+    }
+    return $found
+  }
+
+  proc is_buffer {inst} {
+    set cell [[$inst getMaster] getName]
+    return [expr {[string match sg13g2_buf_* $cell] || [string match sg13g2_dlygate* $cell] \
+      || [string match sg13g2_slgcp_* $cell] || [string match sg13g2_lgcp_* $cell]}]
+  }
+  proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return NULL
+  }
+
+  # the tree below a net: {net {children {...} sinks {...}}}, depth first
+  proc walk {net times tree_var} {
+    upvar $tree_var tree
+    set children {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set name [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[dict exists $times $name]} {
+        lappend sinks $name
+      } elseif {[is_buffer $inst] && [[$iterm getMTerm] getName] in {A CLK}} {
+        set out [output_net $inst]
+        if {$out ne "NULL"} {
+          lappend children [$out getName]
+          walk $out $times tree
+        }
+      }
+    }
+    set output [$net getFirstOutput]
+    set driver [expr {$output eq "NULL" ? "" : [[$output getInst] getName]}]
+    dict set tree [$net getName] [dict create children $children sinks $sinks driver $driver]
+  }
+
+  # the earliest and latest arrival of the sinks below each net
+  proc spans {tree times} {
+    set span {}
+    foreach net [dict keys $tree] { span_of $net $tree $times span }
+    return $span
+  }
+  proc span_of {net tree times span_var} {
+    upvar $span_var span
+    if {[dict exists $span $net]} { return [dict get $span $net] }
+    set low Inf
+    set high -Inf
+    foreach sink [dict get $tree $net sinks] {
+      set t [dict get $times $sink]
+      set low  [expr {min($low, $t)}]
+      set high [expr {max($high, $t)}]
+    }
+    foreach child [dict get $tree $net children] {
+      lassign [span_of $child $tree $times span] l h
+      set low  [expr {min($low, $l)}]
+      set high [expr {max($high, $h)}]
+    }
+    dict set span $net [list $low $high]
+    return [list $low $high]
+  }
+
+  # One cell on a net toward a delay, the largest whose nominal delay fits
+  # in it with a fifth to spare: a delay cell or a buffer. Rounds add more.
+  proc pad {net_name delay} {
+    variable pad_cells
+    variable added
+    set block [ord::get_db_block]
+    set net [$block findNet $net_name]
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    foreach {cell step} $pad_cells {
+      if {$delay >= 1.2 * $step} {
+        insert_buffer -net $net_name -buffer_cell $cell -location $location \
+          -buffer_name clkpad_$added -net_name clkpadnet_$added
+        incr added
+        return 1
+      }
+    }
+    return 0
+  }
+
+  # the single-fanout buffers from a net up toward the root, nearest the
+  # root first
+  proc chain_above {net_name tree} {
+    set parent {}
+    dict for {net entry} $tree {
+      if {$net_name in [dict get $entry children]} { set parent $net }
+    }
+    if {$parent eq ""} { return {} }
+    set entry [dict get $tree $parent]
+    if {[llength [dict get $entry children]] + [llength [dict get $entry sinks]] != 1} { return {} }
+    set driver [dict get $tree $net_name driver]
+    return [concat [chain_above $parent $tree] [list $driver]]
+  }
+
+  # A late branch whose parent net has other loads is moved one buffer up:
+  # its driver's input goes to the net ahead of the parent's buffer, if that
+  # net has room under the fanout limit of 8.
+  proc bypass {net_name} {
+    set block [ord::get_db_block]
+    set driver [[[$block findNet $net_name] getFirstOutput] getInst]
+    set input {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { set input $iterm }
+    }
+    if {$input eq "" || [$input getNet] eq "NULL"} { return 0 }
+    set parent_output [[$input getNet] getFirstOutput]
+    if {$parent_output eq "NULL"} { return 0 }
+    set parent [$parent_output getInst]
+    if {![string match sg13g2_buf_* [[$parent getMaster] getName]] \
+        && ![string match sg13g2_dlygate* [[$parent getMaster] getName]]} { return 0 }
+    set upper [[$parent findITerm A] getNet]
+    if {$upper eq "NULL" || [llength [$upper getITerms]] > 8} { return 0 }
+    set pin [sta::find_pin "[$driver getName]/[[$input getMTerm] getName]"]
+    disconnect_pin [sta::find_net [[$input getNet] getName]] $pin
+    connect_pin [sta::find_net [$upper getName]] $pin
+    return 1
+  }
+
+  # One round: pad early branches toward the target, and take chain buffers
+  # off branches that are all late by more than the tolerance. A branch is
+  # padded by as much as its latest sink allows, and its children are then
+  # judged with that delay added.
+  proc round {root clock target tolerance offsets} {
+    variable removed
+    set times [arrivals $clock $offsets]
+    set block [ord::get_db_block]
+    set tree {}
+    walk [$block findNet $root] $times tree
+    set span [spans $tree $times]
+    set padded 0
+    set bypassed 0
+    set late {}
+    set unpadded {}
+    set stack [list [list $root 0.0]]
+    while {[llength $stack]} {
+      lassign [lindex $stack 0] net shift
+      set stack [lrange $stack 1 end]
+      lassign [dict get $span $net] low high
+      if {$low == Inf} continue
+      set low  [expr {$low + $shift}]
+      set high [expr {$high + $shift}]
+      if {$low > $target + $tolerance + 0.05 && $shift == 0.0} {
+        set chain [chain_above $net $tree]
+        if {[llength $chain]} {
+          lappend unpadded [lindex $chain 0]
+          continue
+        }
+        lappend late $net
+        continue
+      }
+      set delay [expr {min($target - $low, $target + $tolerance - $high)}]
+      if {$delay > 0.12 && [pad $net $delay]} {
+        incr padded
+        set shift [expr {$shift + $delay}]
+        set low   [expr {$low + $delay}]
+        set high  [expr {$high + $delay}]
+      }
+      if {$low < $target - $tolerance || $high > $target + $tolerance} {
+        set children {}
+        foreach child [dict get $tree $net children] { lappend children [list $child $shift] }
+        set stack [concat $children $stack]
+      }
+    }
+    # Moves come last, since the resizer's parasitics do not follow them.
+    foreach net $late {
+      incr bypassed [bypass $net]
+    }
+    if {[llength $unpadded]} {
+      remove_buffers {*}[lsort -unique $unpadded]
+      incr removed [llength [lsort -unique $unpadded]]
+    }
+    return [list $padded [expr {[llength $unpadded] + $bypassed}]]
+  }
+
+  # arrivals at the sinks: count, earliest, mean, latest
+  proc summary {clock offsets} {
+    set values [dict values [arrivals $clock $offsets]]
+    if {![llength $values]} { return "no sinks" }
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    return [format "%d sinks, %.3f to %.3f ns, mean %.3f ns" [llength $values] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
+  }
+}
+
+# Balance clock's tree from the net root toward target (ns at the slow
+# corner) within tolerance, in at most rounds rounds.
+proc balance_clock_tree {root clock target tolerance offsets rounds report} {
+  set out [open $report w]
+  puts $out "clock $clock, root net $root, target $target ns, tolerance $tolerance ns"
+  puts $out "before: [::clock_balance::summary $clock $offsets]"
+  for {set i 1} {$i <= $rounds} {incr i} {
+    lassign [::clock_balance::round $root $clock $target $tolerance $offsets] padded unpadded
+    detailed_placement
+    estimate_parasitics -placement
+    puts $out "round $i: $padded cells added, $unpadded branches moved up; [::clock_balance::summary $clock $offsets]"
+    if {!$padded && !$unpadded} break
+  }
+  close $out
+  puts [read [open $report]]
+}
