@@ -290,12 +290,17 @@ ci:
 # ----------------------------------------------------------------------------
 # the project's own tests on RTL, and the whole sign-off
 # ----------------------------------------------------------------------------
-.PHONY: switch-test four-state signoff
+.PHONY: switch-test four-state scan-shift signoff
 switch-test:
 	$(MAKE) -C tests/clock_switch rtl OUT=$(abspath $(BUILD))/clock_switch
 
 four-state:
 	$(MAKE) -C tests/four_state rtl OUT=$(abspath $(BUILD))/four_state
+
+# every chain flushed on the final netlists of both levels
+scan-shift:
+	$(MAKE) -C tests/scan_shift netlist NETLIST=$(abspath $(TOP))/final.v CHANNEL=$(abspath $(CHANNEL))/final.v \
+	  OUT=$(abspath $(BUILD))/scan_shift
 
 # Channel utilization, the plain routing channels between the top's
 # partitions and both levels' IR drops summed, each with the specification's
@@ -333,6 +338,6 @@ layout-targets:
 signoff: channel top
 	signoff run signoff/tmrx_channel.toml --out $(BUILD)/signoff/tmrx_channel
 	signoff run signoff/tmrx.toml --out $(BUILD)/signoff/tmrx
-	$(MAKE) switch-test four-state layout-targets
+	$(MAKE) switch-test four-state scan-shift layout-targets
 
 FORCE:
