@@ -8,8 +8,8 @@
 # the block's own mean insertion), walk the tree from its root, and put
 # delay where a whole branch arrives early: as high in the tree as the
 # branch's earliest-needing sink allows, so that few cells are added. A
-# branch whose sinks are all late loses the top buffer of its single-fanout
-# chain, or else is moved one buffer up the tree. Rounds repeat with fresh
+# branch whose sinks are all late loses buffers of its single-fanout chain,
+# or else is moved one buffer up the tree. Rounds repeat with fresh
 # timing.
 
 namespace eval ::clock_balance {
@@ -138,6 +138,23 @@ namespace eval ::clock_balance {
     return [concat [chain_above $parent $tree] [list $driver]]
   }
 
+  # the buffers of a single-fanout chain that starts below a net, nearest
+  # the net first
+  proc chain_below {net_name tree} {
+    set chain {}
+    while {1} {
+      set entry [dict get $tree $net_name]
+      if {[llength [dict get $entry children]] != 1 || [llength [dict get $entry sinks]]} break
+      set child [lindex [dict get $entry children] 0]
+      set driver [dict get $tree $child driver]
+      set cell [[[[ord::get_db_block] findInst $driver] getMaster] getName]
+      if {![string match sg13g2_buf_* $cell] && ![string match sg13g2_dlygate* $cell]} break
+      lappend chain $driver
+      set net_name $child
+    }
+    return $chain
+  }
+
   # A late branch whose parent net has other loads is moved one buffer up:
   # its driver's input goes to the net ahead of the parent's buffer, if that
   # net has room under the fanout limit of 8.
@@ -191,6 +208,12 @@ namespace eval ::clock_balance {
           lappend unpadded [lindex $chain 0]
           continue
         }
+        set chain [chain_below $net $tree]
+        if {[llength $chain] > 1} {
+          set count [expr {min([llength $chain] - 1, int(ceil(($low - $target) / 0.1)))}]
+          lappend unpadded {*}[lrange $chain 0 [expr {$count - 1}]]
+          continue
+        }
         lappend late $net
         continue
       }
@@ -208,12 +231,12 @@ namespace eval ::clock_balance {
       }
     }
     # Moves come last, since the resizer's parasitics do not follow them.
-    foreach net $late {
-      incr bypassed [bypass $net]
-    }
     if {[llength $unpadded]} {
       remove_buffers {*}[lsort -unique $unpadded]
       incr removed [llength [lsort -unique $unpadded]]
+    }
+    foreach net $late {
+      incr bypassed [bypass $net]
     }
     return [list $padded [expr {[llength $unpadded] + $bypassed}]]
   }

@@ -7,6 +7,47 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 
+# ----------------------------------------------------------------------------
+# diodes at the hardened channels' edges
+# ----------------------------------------------------------------------------
+# The channel's abstract has no antenna values, so a net that crosses its
+# edge can break the rule in the GDS while check_antennas passes. Each
+# channel input gets a diode beside its pin, and each gate that a channel
+# output drives gets one beside it.
+set dbu [$block getDbUnitsPerMicron]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tmrx_channel"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set places {}
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} { lappend places [list $x $y] }
+    } else {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lappend places [[$load getInst] getLocation]
+        }
+      }
+    }
+    foreach place $places {
+      set diode [odb::dbInst_create $block $diode_master edge_diode_$diodes]
+      $diode setLocation {*}$place
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr diodes
+    }
+  }
+}
+if {$diodes} {
+  puts "edge diodes: $diodes"
+  global_connect
+  detailed_placement
+}
+
 # Crowding Metal2 slows detailed routing most, so it keeps the most room.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2    0.65
@@ -14,6 +55,8 @@ set_global_routing_layer_adjustment Metal3    0.50
 set_global_routing_layer_adjustment Metal4    0.15
 set_global_routing_layer_adjustment Metal5    0.15
 
+# The router writes its congestion report only when it ends congested.
+file delete -force $reports/congestion.rpt $reports/congestion_repair.rpt
 global_route -allow_congestion -congestion_iterations 50 -verbose \
   -congestion_report_file $reports/congestion.rpt
 
