@@ -9,11 +9,11 @@
 # delay where a whole branch arrives early: as high in the tree as the
 # branch's earliest-needing sink allows, so that few cells are added. A
 # branch whose sinks are all late loses buffers of its single-fanout chain,
-# or else is moved one buffer up the tree. Rounds repeat with fresh
-# timing.
+# or else, in the first round only, is moved one buffer up the tree, since
+# a move loads the net above it. Rounds repeat with fresh timing.
 
 namespace eval ::clock_balance {
-  variable pad_cells  {sg13g2_dlygate4sd3_1 0.70 sg13g2_buf_2 0.15}
+  variable pad_cells  {sg13g2_dlygate4sd3_1 0.70 sg13g2_buf_2 0.15 sg13g2_buf_1 0.10}
   variable added      0
   variable removed    0
 
@@ -183,7 +183,7 @@ namespace eval ::clock_balance {
   # off branches that are all late by more than the tolerance. A branch is
   # padded by as much as its latest sink allows, and its children are then
   # judged with that delay added.
-  proc round {root clock target tolerance offsets} {
+  proc round {root clock target tolerance offsets moves} {
     variable removed
     set times [arrivals $clock $offsets]
     set block [ord::get_db_block]
@@ -235,7 +235,7 @@ namespace eval ::clock_balance {
       remove_buffers {*}[lsort -unique $unpadded]
       incr removed [llength [lsort -unique $unpadded]]
     }
-    foreach net $late {
+    foreach net [expr {$moves ? $late : {}}] {
       incr bypassed [bypass $net]
     }
     return [list $padded [expr {[llength $unpadded] + $bypassed}]]
@@ -258,7 +258,7 @@ proc balance_clock_tree {root clock target tolerance offsets rounds report} {
   puts $out "clock $clock, root net $root, target $target ns, tolerance $tolerance ns"
   puts $out "before: [::clock_balance::summary $clock $offsets]"
   for {set i 1} {$i <= $rounds} {incr i} {
-    lassign [::clock_balance::round $root $clock $target $tolerance $offsets] padded unpadded
+    lassign [::clock_balance::round $root $clock $target $tolerance $offsets [expr {$i == 1}]] padded unpadded
     detailed_placement
     estimate_parasitics -placement
     puts $out "round $i: $padded cells added, $unpadded branches moved up; [::clock_balance::summary $clock $offsets]"

@@ -67,6 +67,15 @@ foreach name $channels place $places {
 # Rows stay only in the spine: the 20 um halo clears the column gap, and hard
 # blockages keep cells out of the margins.
 cut_rows -halo_width_x [expr {$gap / 2}] -halo_width_y 2.0
+
+# Rows left in the north and south margins hold no cells, and their rails
+# would need straps of their own (PDN-0179), so they are removed.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= round($spine_bottom * $dbu) || [$box yMin] >= round($spine_top * $dbu)} {
+    odb::dbRow_destroy $row
+  }
+}
 foreach box [list \
   [list 0 0 $margin $height] [list [expr {$width - $margin}] 0 $width $height] \
   [list 0 0 $width $margin] [list 0 [expr {$height - $margin}] $width $height]] {
