@@ -297,6 +297,11 @@ switch-test:
 four-state:
 	$(MAKE) -C tests/four_state rtl OUT=$(abspath $(BUILD))/four_state
 
+# flat timing of both levels' final netlists, two sessions at a time
+.PHONY: flat-timing
+flat-timing:
+	$(MAKE) -f $(FLOW_DIR)/flat_timing.mk -j 2 BUILD=$(BUILD)
+
 # every chain flushed on the final netlists of both levels
 scan-shift:
 	$(MAKE) -C tests/scan_shift netlist NETLIST=$(abspath $(TOP))/final.v CHANNEL=$(abspath $(CHANNEL))/final.v \
@@ -338,6 +343,6 @@ layout-targets:
 signoff: channel top
 	signoff run signoff/tmrx_channel.toml --out $(BUILD)/signoff/tmrx_channel
 	signoff run signoff/tmrx.toml --out $(BUILD)/signoff/tmrx
-	$(MAKE) switch-test four-state scan-shift layout-targets
+	$(MAKE) switch-test four-state scan-shift layout-targets flat-timing
 
 FORCE:
