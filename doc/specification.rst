@@ -231,7 +231,10 @@ the spine.
 
 The channel outline is derived from the utilization target of 52%, counted as
 standard-cell area (no fill or decap) plus SRAM area over the channel's core
-area. The first estimate assumes 20 um2 per channel cell after scan.
+area. It was fixed at RTL freeze from the routed channel of run r09, whose
+cells without fill cover 374,285 um2. The width and height keep the planned
+aspect of 1,400 to 970 and are rounded up to whole sites (0.48 um) and rows
+(3.78 um).
 
 .. list-table::
    :header-rows: 1
@@ -240,37 +243,44 @@ area. The first estimate assumes 20 um2 per channel cell after scan.
      - Derivation
      - Value
    * - Channel cell area
-     - 16,000 x 20 um2
-     - 320,000 um2
+     - routed, run r09
+     - 374,285 um2
    * - SRAM area
      - 4 x 96,267 um2
      - 385,067 um2
    * - Channel core area
-     - (320,000 + 385,067) / 0.52
-     - 1,355,898 um2
+     - (374,285 + 385,067) / 0.52
+     - 1,460,292 um2
    * - Channel outline
-     - 1,400 x 970 um
-     - 1.358 mm2
+     - 1,452.00 x 1,009.26 um
+     - 1,465,446 um2
    * - Die width
-     - 20 + 1,400 + 40 + 1,400 + 20
-     - 2,880 um
+     - 20 + 1,452 + 40 + 1,452 + 20
+     - 2,984.00 um
    * - Die height
-     - 20 + 970 + 240 + 970 + 20
-     - 2,220 um
+     - 20 + 1,009.26 + 240 + 1,009.26 + 20
+     - 2,298.52 um
+   * - Die area
+     - 2,984.00 x 2,298.52 um
+     - 6,858,784 um2
    * - Aspect ratio
-     - 2,880 / 2,220
+     - 2,984 / 2,299
      - 1.30
 
-The outline is fixed at RTL freeze from the measured cell area by the same
-rule. The plain routing channels between partitions are at most 40 um wide.
+The plain routing channels between partitions are at most 40 um wide.
 
 Inside the channel the four SRAMs form one column along the outer edge as
-two facing pairs (R0 above MX), each pair sharing a pin channel of about
-60 um that opens toward the logic, because every SRAM pin lies on the
-macro's lower edge. The logic fills the rest, with the input register and
+two facing pairs (R0 above MX), each pair sharing a pin channel that opens
+toward the logic, because every SRAM pin lies on the macro's lower edge. The
+pin channel is 100 um high rather than the 60 um first planned, because the
+global route of run r12 overflowed at the mouth of a 60 um channel, which
+carries about 180 SRAM nets. Metal4 is closed over the SRAMs but for a 4 um
+strip along the pin edge, so signals cross them on Metal5 only. The logic fills the rest, with the input register and
 datapath near the pins and the frame writer and reader beside the SRAM pin
 channels. The channel's pins sit on the spine-facing edge, with the clock pins
-at its middle. Channels route on Metal1 to Metal5 and TopMetal1.
+at its middle. Channels use Metal1 to Metal5 and TopMetal1. Signals route on
+Metal2 to Metal5, and TopMetal1 carries the supply straps and pins, because
+its track pitch (2.28 um) is below its width plus spacing (3.28 um).
 
 The spine runs west to east in data-flow order. The west end holds the west
 ports, the carrier loop, discriminator, lock detector, clock mux and baseband

@@ -241,6 +241,37 @@ namespace eval ::clock_balance {
     return [list $padded [expr {[llength $unpadded] + $bypassed}]]
   }
 
+  # Clock cells standing over the SRAM column go to its east side at the
+  # same height. Metal2 and Metal4 are closed over the SRAMs, so a clock net
+  # from a pin channel to the logic north of the column detours round it
+  # (1 ns late in the first routed channel on the fixed outline).
+  proc clear_macros {root} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} { lappend boxes [$inst getBBox] }
+    }
+    if {![llength $boxes]} { return 0 }
+    set x_max [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set y_min [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set y_max [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    set x_min [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set tree {}
+    walk [$block findNet $root] {} tree
+    set moved 0
+    foreach net [dict keys $tree] {
+      set driver [dict get $tree $net driver]
+      if {$driver eq ""} continue
+      set inst [$block findInst $driver]
+      lassign [$inst getLocation] x y
+      if {$x >= $x_min && $x < $x_max && $y >= $y_min && $y < $y_max} {
+        $inst setLocation [expr {$x_max + 3000}] $y
+        incr moved
+      }
+    }
+    return $moved
+  }
+
   # arrivals at the sinks: count, earliest, mean, latest
   proc summary {clock offsets} {
     set values [dict values [arrivals $clock $offsets]]

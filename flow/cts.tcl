@@ -26,6 +26,10 @@ clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_bu
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_DISTANCE) {*}$balance -repair_clock_nets
+source $::env(FLOW_DIR)/clock_balance.tcl
+if {$::env(HARDENED) eq ""} {
+  puts "clock cells moved off the SRAM column: [::clock_balance::clear_macros clk_core]"
+}
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
@@ -34,7 +38,6 @@ detailed_placement
 # inner mean insertion (CTS_MACRO_OFFSETS: master and ns, from the block's
 # routed clock report). See clock_balance.tcl.
 if {[info exists ::env(CTS_TARGET)] && $::env(CTS_TARGET) ne ""} {
-  source $::env(FLOW_DIR)/clock_balance.tcl
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
   unset_case_analysis [get_ports scan_en]
