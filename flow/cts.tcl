@@ -28,7 +28,9 @@ clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_bu
   -distance_between_buffers $::env(CTS_DISTANCE) {*}$balance -repair_clock_nets
 source $::env(FLOW_DIR)/clock_balance.tcl
 if {$::env(HARDENED) eq ""} {
-  puts "clock cells moved off the SRAM column: [::clock_balance::clear_macros clk_core]"
+  foreach root {clk_core clk_host} {
+    puts "$root cells moved off the SRAM column: [::clock_balance::clear_macros $root]"
+  }
 }
 set_placement_padding -global -left 1 -right 1
 detailed_placement
