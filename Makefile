@@ -210,15 +210,17 @@ $(TOP)/placed.odb: $(TOP)/place.stamp
 	  $(OPENROAD) -log $(TOP)/place.log $(FLOW_DIR)/place.tcl
 
 $(TOP)/cts.stamp: FORCE | $(TOP)/placed.odb
-	@$(STAMP) $@ $(TOP)/placed.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_balance.tcl \
+	@$(STAMP) $@ $(TOP)/placed.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/cts_top.tcl $(FLOW_DIR)/clock_balance.tcl \
 	  $(FLOW_DIR)/timing.tcl $(TOP_SDC) $(CHANNEL_LIB) $(CHANNEL_LIB_FAST) $(CHANNEL_CLOCKS) \
-	  CTS=$(CTS_CLUSTER_SIZE),$(CTS_CLUSTER_DIAMETER),$(CTS_DISTANCE) \
+	  CTS=$(CTS_CLUSTER_SIZE),$(CTS_CLUSTER_DIAMETER),$(CTS_DISTANCE_TOP),$(CTS_TRUNK_PITCH) \
 	  MARGINS=$(SETUP_MARGIN),$(HOLD_MARGIN) TARGET=$(CTS_TARGET_TOP),$(CTS_TOLERANCE)
 $(TOP)/cts.odb: $(TOP)/cts.stamp
-	$(top-env) CTS_MACRO_BALANCE=0 CORNERS="slow fast" START_ODB=$(TOP)/placed.odb SDC=constraints/tmrx_wideband.sdc \
+	$(top-env) CORNERS="slow fast" START_ODB=$(TOP)/placed.odb SDC=constraints/tmrx_wideband.sdc \
+	  CTS_DISTANCE=$(CTS_DISTANCE_TOP) CTS_TRUNK_PITCH=$(CTS_TRUNK_PITCH) \
 	  CTS_TARGET=$(CTS_TARGET_TOP) CTS_TOLERANCE=$(CTS_TOLERANCE) \
 	  CTS_MACRO_OFFSETS="tmrx_channel $$(awk '$$1 == "clk_core" && $$2 == "slow" {print $$5}' $(CHANNEL_CLOCKS))" \
-	  $(OPENROAD) -log $(TOP)/cts.log $(FLOW_DIR)/cts.tcl
+	  CTS_HOST_OFFSETS="tmrx_channel $$(awk '$$1 == "clk_host" && $$2 == "slow" {print $$5}' $(CHANNEL_CLOCKS))" \
+	  $(OPENROAD) -log $(TOP)/cts.log $(FLOW_DIR)/cts_top.tcl
 
 $(TOP)/grt.stamp: FORCE | $(TOP)/cts.odb
 	@$(STAMP) $@ $(TOP)/cts.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/route.tcl $(FLOW_DIR)/timing.tcl $(TOP_SDC)
@@ -297,6 +299,30 @@ switch-test:
 four-state:
 	$(MAKE) -C tests/four_state rtl OUT=$(abspath $(BUILD))/four_state
 
+# the same two on the final netlists of both levels
+.PHONY: switch-test-netlist four-state-netlist switch-test-sdf
+switch-test-netlist four-state-netlist switch-test-sdf: TOP_NETLIST     ?= $(abspath $(TOP))/final.v
+switch-test-netlist four-state-netlist switch-test-sdf: CHANNEL_NETLIST ?= $(abspath $(CHANNEL))/final.v
+switch-test-netlist:
+	$(MAKE) -C tests/clock_switch netlist NETLIST=$(TOP_NETLIST) CHANNEL=$(CHANNEL_NETLIST) \
+	  OUT=$(abspath $(BUILD))/clock_switch
+
+four-state-netlist:
+	$(MAKE) -C tests/four_state netlist NETLIST=$(TOP_NETLIST) CHANNEL=$(CHANNEL_NETLIST) \
+	  OUT=$(abspath $(BUILD))/four_state
+
+# The clock switch test on the top's slow-corner SDF with the channel at zero
+# delay, for information. It never fails on the 3.7 ns bound. A development
+# run on a database without extraction sets TOP_SPEF= ESTIMATE_PARASITICS=1.
+switch-test-sdf: TOP_ODB             ?= $(abspath $(TOP))/final.odb
+switch-test-sdf: TOP_SPEF            ?= $(abspath $(TOP))/final.spef
+switch-test-sdf: CHANNEL_SLOW_LIB    ?= $(abspath $(CHANNEL_LIB))
+switch-test-sdf: ESTIMATE_PARASITICS ?= 0
+switch-test-sdf:
+	$(MAKE) -C tests/clock_switch sdf NETLIST=$(TOP_NETLIST) CHANNEL=$(CHANNEL_NETLIST) \
+	  ODB=$(TOP_ODB) SPEF=$(TOP_SPEF) ESTIMATE_PARASITICS=$(ESTIMATE_PARASITICS) \
+	  LIBS="$(LIB_SLOW) $(SRAM_SLOW) $(CHANNEL_SLOW_LIB)" OUT=$(abspath $(BUILD))/clock_switch
+
 # flat timing of both levels' final netlists, two sessions at a time
 .PHONY: flat-timing
 flat-timing:
@@ -343,6 +369,6 @@ layout-targets:
 signoff: channel top
 	signoff run signoff/tmrx_channel.toml --out $(BUILD)/signoff/tmrx_channel
 	signoff run signoff/tmrx.toml --out $(BUILD)/signoff/tmrx
-	$(MAKE) switch-test four-state scan-shift layout-targets flat-timing
+	$(MAKE) switch-test four-state switch-test-netlist four-state-netlist switch-test-sdf scan-shift layout-targets flat-timing
 
 FORCE:

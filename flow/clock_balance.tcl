@@ -9,11 +9,12 @@
 # delay where a whole branch arrives early: as high in the tree as the
 # branch's earliest-needing sink allows, so that few cells are added. A
 # branch whose sinks are all late loses buffers of its single-fanout chain,
-# or else, in the first round only, is moved one buffer up the tree, since
-# a move loads the net above it. Rounds repeat with fresh timing.
+# or else is moved one buffer up the tree. A move loads the net above it,
+# so after the first round only branches late by 0.3 ns more are moved.
+# Rounds repeat with fresh timing.
 
 namespace eval ::clock_balance {
-  variable pad_cells  {sg13g2_dlygate4sd3_1 0.70 sg13g2_buf_2 0.15 sg13g2_buf_1 0.10}
+  variable pad_cells  {sg13g2_dlygate4sd3_1 0.70 sg13g2_buf_4 0.15 sg13g2_buf_1 0.10}
   variable added      0
   variable removed    0
 
@@ -113,7 +114,18 @@ namespace eval ::clock_balance {
     lassign [$driver getLocation] x y
     set dbu [$block getDbUnitsPerMicron]
     set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    # A delay cell drives one buffer only, for slew, so a net with other
+    # loads gets a buffer first, and the delay cell goes ahead of it in a
+    # later round.
+    set buffer_only 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[llength [$net getITerms]] != 2 || ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set buffer_only 0
+      }
+    }
     foreach {cell step} $pad_cells {
+      if {!$buffer_only && [string match *dlygate* $cell]} continue
       if {$delay >= 1.2 * $step} {
         insert_buffer -net $net_name -buffer_cell $cell -location $location \
           -buffer_name clkpad_$added -net_name clkpadnet_$added
@@ -183,7 +195,7 @@ namespace eval ::clock_balance {
   # off branches that are all late by more than the tolerance. A branch is
   # padded by as much as its latest sink allows, and its children are then
   # judged with that delay added.
-  proc round {root clock target tolerance offsets moves} {
+  proc round {root clock target tolerance offsets late_margin} {
     variable removed
     set times [arrivals $clock $offsets]
     set block [ord::get_db_block]
@@ -202,7 +214,7 @@ namespace eval ::clock_balance {
       if {$low == Inf} continue
       set low  [expr {$low + $shift}]
       set high [expr {$high + $shift}]
-      if {$low > $target + $tolerance + 0.05 && $shift == 0.0} {
+      if {$low > $target + $tolerance + $late_margin && $shift == 0.0} {
         set chain [chain_above $net $tree]
         if {[llength $chain]} {
           lappend unpadded [lindex $chain 0]
@@ -235,7 +247,7 @@ namespace eval ::clock_balance {
       remove_buffers {*}[lsort -unique $unpadded]
       incr removed [llength [lsort -unique $unpadded]]
     }
-    foreach net [expr {$moves ? $late : {}}] {
+    foreach net $late {
       incr bypassed [bypass $net]
     }
     return [list $padded [expr {[llength $unpadded] + $bypassed}]]
@@ -289,7 +301,8 @@ proc balance_clock_tree {root clock target tolerance offsets rounds report} {
   puts $out "clock $clock, root net $root, target $target ns, tolerance $tolerance ns"
   puts $out "before: [::clock_balance::summary $clock $offsets]"
   for {set i 1} {$i <= $rounds} {incr i} {
-    lassign [::clock_balance::round $root $clock $target $tolerance $offsets [expr {$i == 1}]] padded unpadded
+    lassign [::clock_balance::round $root $clock $target $tolerance $offsets [expr {$i == 1 ? 0.05 : 0.3}]] \
+      padded unpadded
     detailed_placement
     estimate_parasitics -placement
     puts $out "round $i: $padded cells added, $unpadded branches moved up; [::clock_balance::summary $clock $offsets]"
