@@ -4,9 +4,22 @@
 `timescale 1ns/100fs
 
 // The host-side select register of the clock switch marks the start of each
-// switch. The netlist keeps its RTL name, escaped after flattening.
+// switch. The netlist keeps its RTL name, escaped after flattening, and the
+// macro is used once, followed by a space that ends the escaped name.
 `ifndef SELECT_TAKEN
 `define SELECT_TAKEN dut.u_clock_switch.select_taken
+`endif
+
+// With SDF set to a delay file of the top netlist, each clk_core rise is
+// traced to the clock gate that passed it and the host inputs change at
+// their input delay. Short phases are counted but do not fail, because
+// duty-cycle distortion is left to the pulse-width checks of static timing.
+`ifdef SDF
+`define SOURCE_WB dut.\u_clock_switch.gated_wb
+`define SOURCE_NB dut.\u_clock_switch.gated_nb
+`else
+`define SOURCE_WB clk_wb
+`define SOURCE_NB clk_nb
 `endif
 
 module tb_clock_switch;
@@ -21,6 +34,15 @@ module tb_clock_switch;
   localparam real RESET_LENGTH = 400.0;
   localparam int  WRITES       = 600;
   localparam int  SWITCHES_MIN = 200;
+`ifdef SDF
+  localparam bit  PHASE_BOUND   = 1'b0;
+  localparam real SOURCE_WINDOW = 1.0;
+  localparam real HOST_DRIVE    = 8.0;
+`else
+  localparam bit  PHASE_BOUND   = 1'b1;
+  localparam real SOURCE_WINDOW = 0.0;
+  localparam real HOST_DRIVE    = 1.0;
+`endif
 
   localparam logic [11:0] ADDRESS_CLOCK = 12'h003;
 
@@ -79,6 +101,16 @@ module tb_clock_switch;
     .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
+
+  wire select_taken = `SELECT_TAKEN ;
+  wire source_wb    = `SOURCE_WB ;
+  wire source_nb    = `SOURCE_NB ;
+
+`ifdef SDF
+  initial begin
+    $sdf_annotate(`SDF, dut);
+  end
+`endif
 
   int  seed;
   int  state;
@@ -164,6 +196,8 @@ module tb_clock_switch;
 
   realtime wb_rise;
   realtime nb_rise;
+  realtime wb_pin_rise;
+  realtime wb_pin_to_core;
   realtime core_rise;
   realtime core_fall;
   realtime shortest_high;
@@ -171,6 +205,7 @@ module tb_clock_switch;
   realtime longest_switch;
   realtime taken_time;
   int      core_source;
+  int      short_phases;
   bit      switch_open;
   bit      taken_value;
   bit      item_ok;
@@ -179,22 +214,48 @@ module tb_clock_switch;
   initial begin
     wb_rise        = -1.0;
     nb_rise        = -1.0;
+    wb_pin_rise    = -1.0;
+    wb_pin_to_core = 0.0;
     shortest_high  = 1.0e9;
     shortest_low   = 1.0e9;
     longest_switch = 0.0;
     core_source    = -1;
+    short_phases   = 0;
     switch_open    = 1'b0;
     item_ok        = 1'b1;
     core_started   = 1'b0;
   end
 
   always @(posedge clk_wb) begin
+    wb_pin_rise = $realtime;
+  end
+
+  always @(posedge source_wb) begin
     wb_rise = $realtime;
   end
 
-  always @(posedge clk_nb) begin
+  always @(posedge source_nb) begin
     nb_rise = $realtime;
   end
+
+  // the source that rose last, if within the window
+  function automatic int source_of_rise();
+    if ($realtime - wb_rise <= SOURCE_WINDOW && wb_rise >= nb_rise) begin
+      return 0;
+    end
+    if ($realtime - nb_rise <= SOURCE_WINDOW) begin
+      return 1;
+    end
+    return -1;
+  endfunction
+
+  task automatic short_phase(input string level, input realtime length);
+    short_phases++;
+    if (PHASE_BOUND) begin
+      $display("%0t: clk_core %s for %0.3f ns", $realtime, level, length);
+      item_ok = 1'b0;
+    end
+  endtask
 
   task automatic close_item(input string what);
     if (item_ok) begin
@@ -207,7 +268,7 @@ module tb_clock_switch;
   endtask
 
   // each switch is one item, from its take to the next take
-  always @(`SELECT_TAKEN) begin
+  always @(select_taken) begin
     if (measuring) begin
       if (switch_open) begin
         $display("%0t: select taken again before the switch to %0d completed", $realtime, taken_value);
@@ -218,7 +279,7 @@ module tb_clock_switch;
       end
       switches++;
       switch_open = 1'b1;
-      taken_value = `SELECT_TAKEN;
+      taken_value = select_taken;
       taken_time  = $realtime;
     end
   end
@@ -231,18 +292,16 @@ module tb_clock_switch;
         shortest_low = $realtime - core_fall;
       end
       if ($realtime - core_fall < PHASE_LIMIT) begin
-        $display("%0t: clk_core low for %0.3f ns", $realtime, $realtime - core_fall);
-        item_ok = 1'b0;
+        short_phase("low", $realtime - core_fall);
       end
     end
     core_rise    = $realtime;
     core_started = 1'b1;
-    if ($realtime == wb_rise) begin
-      core_source = 0;
-    end else if ($realtime == nb_rise) begin
-      core_source = 1;
-    end else begin
-      core_source = -1;
+    core_source  = source_of_rise();
+    if (core_source == 0) begin
+      wb_pin_to_core = $realtime - wb_pin_rise;
+    end
+    if (core_source < 0) begin
       if (measuring) begin
         $display("%0t: clk_core rises with neither source", $realtime);
         item_ok = 1'b0;
@@ -268,8 +327,7 @@ module tb_clock_switch;
         shortest_high = $realtime - core_rise;
       end
       if ($realtime - core_rise < PHASE_LIMIT) begin
-        $display("%0t: clk_core high for %0.3f ns", $realtime, $realtime - core_rise);
-        item_ok = 1'b0;
+        short_phase("high", $realtime - core_rise);
       end
     end
   end
@@ -290,6 +348,10 @@ module tb_clock_switch;
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data,
                         output logic [31:0] value);
     int cycles;
+`ifdef SDF
+    @(posedge clk_host);
+    #(HOST_DRIVE);
+`endif
     reg_req   = 1'b1;
     reg_write = write;
     reg_addr  = address;
@@ -304,7 +366,7 @@ module tb_clock_switch;
       $display("%0t: no reg_ack for address %h", $realtime, address);
       item_ok = 1'b0;
     end
-    #1;
+    #(HOST_DRIVE);
     reg_req = 1'b0;
   endtask
 
@@ -391,6 +453,8 @@ module tb_clock_switch;
     $display("FIGURE shortest_high_ns %0.4f", shortest_high);
     $display("FIGURE shortest_low_ns %0.4f", shortest_low);
     $display("FIGURE longest_switch_nb_cycles %0.3f", longest_switch / NB_PERIOD);
+    $display("FIGURE phases_under_limit %0d", short_phases);
+    $display("FIGURE clk_wb_pin_to_clk_core_ns %0.4f", wb_pin_to_core);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

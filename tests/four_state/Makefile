@@ -21,6 +21,11 @@ RTL      ?= $(sort $(wildcard $(ROOT)/rtl/*.sv))
 # zero delay, four-state: the cell models' specify blocks are left out
 IVERILOG := iverilog -g2012 -gno-specify -DFUNCTIONAL -s four_state_tb
 
+# Register outputs get 10 ps on a copy of the kit's cell models in the run
+# folder. At zero delay a flop on a deeper branch of a clock tree otherwise
+# takes the new value of a flop on a shallower one in the same time step.
+NETLIST_MODELS := $(OUT)/netlist/sg13g2_stdcell.v $(filter-out $(CELLS)/sg13g2_stdcell.v,$(MODELS))
+
 .PHONY: rtl netlist run
 
 rtl:
@@ -32,7 +37,9 @@ rtl:
 netlist:
 	test -n "$(NETLIST)"
 	mkdir -p $(OUT)/netlist
-	$(IVERILOG) -o $(OUT)/netlist/tb.vvp $(MODELS) $(NETLIST) $(CHANNEL) $(BENCH) 2>&1 \
+	sed -E 's/^(\s*)buf \((Q|Q_N), /\1buf #(0.01) (\2, /' $(CELLS)/sg13g2_stdcell.v > $(OUT)/netlist/sg13g2_stdcell.v
+	grep -q 'buf #(0.01) (Q, ' $(OUT)/netlist/sg13g2_stdcell.v
+	$(IVERILOG) -o $(OUT)/netlist/tb.vvp $(NETLIST_MODELS) $(NETLIST) $(CHANNEL) $(BENCH) 2>&1 \
 	  | { grep -v 'sorry: ifnone' || true; }
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) run DIR=$(OUT)/netlist
 
