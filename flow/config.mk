@@ -35,7 +35,7 @@ CTS_TOLERANCE      ?= 0.10
 
 # the top's clk_core trunk from the clock switch to the spine's middle: one
 # buf_16 every CTS_TRUNK_PITCH um; and the top tree's buffer distance
-CTS_TRUNK_PITCH    ?= 350
+CTS_TRUNK_PITCH    ?= 450
 CTS_DISTANCE_TOP   ?= 300
 
 # timing repair after the tree, in ns

@@ -10,50 +10,75 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# clk_core trunk
+# trunks
 # ----------------------------------------------------------------------------
-# The clock switch stands at the spine's west end beside its sources, and
-# the tree's root at the spine's middle, between the two pairs of channel
-# clock pins. A buf_16 every CTS_TRUNK_PITCH um along the switch's row
-# carries clk_core there. Left to the tree builder, the 1.4 mm from the
+# The clock switch stands at the spine's west end beside its sources and
+# clk_host's scan mux at the east end beside its pin. Each clock's tree is
+# rooted at the spine's middle, between the two pairs of channel clock pins,
+# and evenly spaced buf_16 no more than CTS_TRUNK_PITCH um apart along the
+# source's row carry it there. Left to the tree builder, the 1.4 mm from the
 # switch to the sinks' centre was one repair buffer on the scan mux's weak
-# output, and the tree reached 3.7 to 6.6 ns.
+# output.
+#
+# At the middle the channels' clock pins leave the spine's tree: a buf_16
+# there drives one buf_16 above each pair of channels, which drives the
+# pair's pins. The tree builder, given the four pins, rooted their tree at
+# the spine's east end.
 set dbu    [$block getDbUnitsPerMicron]
-set switch [[[$block findNet clk_core] getFirstOutput] getInst]
-lassign [$switch getLocation] x y
 set middle [expr {[[$block getDieArea] xMax] / 2}]
-set pitch  [expr {round($::env(CTS_TRUNK_PITCH) * $dbu)}]
-set x      [expr {$x + [[$switch getMaster] getWidth] + round(5 * $dbu)}]
-set trunk  0
-while {1} {
-  insert_buffer -net clk_core -buffer_cell sg13g2_buf_16 \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name clk_core_trunk_$trunk -net_name clk_core_trunk_$trunk
-  incr trunk
-  if {$x >= $middle} break
-  set x [expr {min($x + $pitch, $middle)}]
+set pitch  [expr {$::env(CTS_TRUNK_PITCH) * $dbu}]
+set channels [lsort [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "tmrx_channel" ? [$inst getName] : [continue]}
+}]]
+proc place_buffer {net pins name x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  if {[llength $pins]} {
+    insert_buffer -net $net -load_pins $pins -buffer_cell sg13g2_buf_16 -location $location \
+      -buffer_name $name -net_name $name
+  } else {
+    insert_buffer -net $net -buffer_cell sg13g2_buf_16 -location $location -buffer_name $name -net_name $name
+  }
+  return [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells $name*] -filter "direction == output"]]]
 }
-puts "clk_core trunk: $trunk buffers"
+set channel_nets {}
+foreach {net pin} {clk_core clk_core clk_host_pin clk_host} {
+  set source [[[$block findNet $net] getFirstOutput] getInst]
+  lassign [$source getLocation] x0 y
+  set x0 [expr {$x0 < $middle ? $x0 + [[$source getMaster] getWidth] : $x0 - round(10 * $dbu)}]
+  set count [expr {int(ceil(abs($middle - $x0) / $pitch))}]
+  for {set index 0} {$index <= $count} {incr index} {
+    place_buffer $net {} ${net}_trunk_$index [expr {round($x0 + ($middle - $x0) * $index / double($count))}] $y
+  }
+  set pins [lmap channel $channels {get_pins $channel/$pin}]
+  set feed [place_buffer $net $pins ${pin}_channels $middle $y]
+  foreach pair {{0 2} {1 3}} {
+    set pair_pins [lmap index $pair {get_pins [lindex $channels $index]/$pin}]
+    lassign [[[$block findInst [lindex $channels [lindex $pair 0]]] findITerm $pin] getAvgXY] found x
+    lappend channel_nets [place_buffer $feed $pair_pins ${pin}_channels_[lindex $pair 0] $x $y]
+  }
+  puts "$net trunk: [expr {$count + 1}] buffers; channel pins fed by three"
+}
 detailed_placement
 
 # ----------------------------------------------------------------------------
 # clock trees
 # ----------------------------------------------------------------------------
 # The tree builder works on the nets that reach clock pins, so that the
-# trunk is kept as placed. The kit's fanout limit of 8 holds on clock nets
-# too. The channels' pins are balanced afterwards, by padding (see
-# clock_balance.tcl): balanced against their Liberty insertion by the tree
-# builder, they took over a hundred delay buffers a leaf.
+# trunks are kept as placed. The kit's fanout limit of 8 holds on clock nets
+# too. The channels' pins are balanced against the spine's registers by
+# padding afterwards (see clock_balance.tcl).
 set sink_nets {}
 foreach pin [sta::all_registers -clock_pins] {
   set net [get_nets -quiet -of_objects $pin]
   if {$net ne ""} { lappend sink_nets [get_full_name $net] }
 }
 set sink_nets [lsort -unique $sink_nets]
+set sink_nets [lmap net $sink_nets {expr {[lsearch -exact $channel_nets $net] >= 0 ? [continue] : $net}}]
 clock_tree_synthesis -clk_nets $sink_nets -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -root_buf sg13g2_buf_8 -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -distance_between_buffers $::env(CTS_DISTANCE) -delay_buffer_derate 0 -no_insertion_delay
+  -distance_between_buffers $::env(CTS_DISTANCE)
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
