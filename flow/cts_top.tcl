@@ -7,7 +7,16 @@ source $::env(FLOW_DIR)/clock_balance.tcl
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Clock wires are estimated on Metal4, where the router takes the long
+# spine branches. The platform's clock wire (2.5 ohm/um) read the first
+# top's tree 0.4 ns later on average than its global routes did, and its
+# padding came out up to 1 ns wrong.
+set_wire_rc -clock -layer Metal4
 estimate_parasitics -placement
+
+# Padding cells drive whole spine branches, so buf_1 is left out.
+set ::clock_balance::pad_cells {sg13g2_dlygate4sd3_1 0.70 sg13g2_buf_8 0.12 sg13g2_buf_4 0.10}
 
 # ----------------------------------------------------------------------------
 # trunks

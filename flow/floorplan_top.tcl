@@ -13,11 +13,14 @@ remove_buffers
 # ----------------------------------------------------------------------------
 # die
 # ----------------------------------------------------------------------------
-# Two rows of two channels with the spine between them, a 40 um column gap
-# and 20 um margins, both kept for routing.
+# Two rows of two channels with the spine between them, a column gap of
+# 39.84 um and margins of about 20 um, both kept for routing. The channels'
+# west edges lie on the 0.48 um grid of the vertical tracks, so that their
+# Metal4 pins stand on tracks (20 um left them off, DRT-0073).
 set dbu      [$block getDbUnitsPerMicron]
 set margin   20.0
-set gap      40.0
+set margin_x 20.16
+set gap      39.84
 set spine    240.0
 set channels [lsort -dictionary [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "tmrx_channel" ? [$inst getName] : [continue]}
@@ -28,7 +31,7 @@ if {[llength $channels] != 4} {
 set master [[$block findInst [lindex $channels 0]] getMaster]
 set channel_width  [expr {[$master getWidth] / double($dbu)}]
 set channel_height [expr {[$master getHeight] / double($dbu)}]
-set width  [expr {2 * $margin + 2 * $channel_width + $gap}]
+set width  [expr {2 * $margin_x + 2 * $channel_width + $gap}]
 set height [expr {2 * $margin + 2 * $channel_height + $spine}]
 
 initialize_floorplan -site CoreSite -die_area "0 0 $width $height" -core_area "0 0 $width $height"
@@ -54,10 +57,10 @@ $block setMaxRoutingLayer [[[ord::get_db_tech] findLayer Metal5] getRoutingLevel
 # every channel's pin edge faces the spine.
 set spine_bottom [expr {$margin + $channel_height}]
 set spine_top    [expr {$spine_bottom + $spine}]
-set east_x       [expr {$margin + $channel_width + $gap}]
+set east_x       [expr {$margin_x + $channel_width + $gap}]
 set places [list \
-  [list $margin $margin R0] [list $east_x $margin R0] \
-  [list $margin $spine_top MX] [list $east_x $spine_top MX]]
+  [list $margin_x $margin R0] [list $east_x $margin R0] \
+  [list $margin_x $spine_top MX] [list $east_x $spine_top MX]]
 foreach name $channels place $places {
   lassign $place x y orientation
   place_macro -macro_name $name -location "$x $y" -orientation $orientation -exact
@@ -77,7 +80,7 @@ foreach row [$block getRows] {
   }
 }
 foreach box [list \
-  [list 0 0 $margin $height] [list [expr {$width - $margin}] 0 $width $height] \
+  [list 0 0 $margin_x $height] [list [expr {$width - $margin_x}] 0 $width $height] \
   [list 0 0 $width $margin] [list 0 [expr {$height - $margin}] $width $height]] {
   lassign $box x1 y1 x2 y2
   odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
@@ -139,7 +142,7 @@ place_column $east_clocks $width [expr {$spine_middle - 2.52}] 5.04 {Metal5}
 place_column $east_upper $width [expr {$spine_middle + 10.08}] $pitch {Metal3 Metal5}
 
 set south        [concat [port_names {scan_in*}] {clk_scan scan_en scan_mode} [port_names {scan_out*}]]
-set gap_middle   [expr {$margin + $channel_width + $gap / 2}]
+set gap_middle   [expr {$margin_x + $channel_width + $gap / 2}]
 set pitch        1.44
 place_row $south 0 [expr {$gap_middle - ([llength $south] - 1) * $pitch / 2}] $pitch {Metal2 Metal4}
 
