@@ -69,7 +69,7 @@ CHANNEL_SDC := $(wildcard constraints/tmrx_channel_*.sdc)
 TOP_SDC     := $(filter-out $(CHANNEL_SDC),$(wildcard constraints/tmrx_*.sdc))
 
 .PHONY: all channel top check images channel-synth channel-floorplan channel-scan channel-pdn channel-place \
-        channel-cts channel-grt channel-route channel-fill channel-gds channel-views channel-abstract \
+        channel-cts channel-grt channel-route channel-eco channel-fill channel-gds channel-views channel-abstract \
         top-synth top-floorplan top-scan top-pdn top-place top-cts top-grt top-route top-fill top-gds top-views \
         check early clean FORCE
 all: channel top
@@ -87,6 +87,7 @@ channel-place:     $(CHANNEL)/placed.odb
 channel-cts:       $(CHANNEL)/cts.odb
 channel-grt:       $(CHANNEL)/grt.odb
 channel-route:     $(CHANNEL)/routed.odb
+channel-eco:       $(CHANNEL)/eco.odb
 channel-fill:      $(CHANNEL)/final.odb
 channel-gds:       $(CHANNEL)/final.gds
 channel-views:     $(CHANNEL_LIB)
@@ -140,10 +141,29 @@ $(CHANNEL)/routed.odb: $(CHANNEL)/routed.stamp
 	$(channel-env) THREADS=$(ROUTE_THREADS) START_ODB=$(CHANNEL)/grt.odb \
 	  $(OPENROAD) -log $(CHANNEL)/route.log $(FLOW_DIR)/detail_route.tcl
 
-$(CHANNEL)/final.stamp: FORCE | $(CHANNEL)/routed.odb
-	@$(STAMP) $@ $(CHANNEL)/routed.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/fill.tcl $(FLOW_DIR)/timing.tcl $(CHANNEL_SDC)
-$(CHANNEL)/final.odb: $(CHANNEL)/final.stamp
+# ECO on the routed channel: slew, capacitance and hold on extracted wires
+# in wideband, then hold in scan_shift, after which the channel is routed
+# again (flow/eco.tcl)
+$(CHANNEL)/eco_wideband.stamp: FORCE | $(CHANNEL)/routed.odb
+	@$(STAMP) $@ $(CHANNEL)/routed.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/timing.tcl $(CHANNEL_SDC) \
+	  MARGINS=$(HOLD_MARGIN)
+$(CHANNEL)/eco_wideband.odb: $(CHANNEL)/eco_wideband.stamp
 	$(channel-env) CORNERS="slow fast" START_ODB=$(CHANNEL)/routed.odb SDC=constraints/tmrx_channel_wideband.sdc \
+	  ECO_MODE=wideband ECO_STEPS="design hold" ECO_ROUTE=0 OUT_ODB=$@ \
+	  $(OPENROAD) -log $(CHANNEL)/eco_wideband.log $(FLOW_DIR)/eco.tcl
+
+$(CHANNEL)/eco.stamp: FORCE | $(CHANNEL)/eco_wideband.odb
+	@$(STAMP) $@ $(CHANNEL)/eco_wideband.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/timing.tcl \
+	  $(CHANNEL_SDC) MARGINS=$(HOLD_MARGIN) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
+$(CHANNEL)/eco.odb: $(CHANNEL)/eco.stamp
+	$(channel-env) CORNERS="slow fast" THREADS=$(ROUTE_THREADS) START_ODB=$(CHANNEL)/eco_wideband.odb \
+	  SDC=constraints/tmrx_channel_scan_shift.sdc ECO_MODE=scan_shift ECO_STEPS=hold ECO_ROUTE=1 OUT_ODB=$@ \
+	  $(OPENROAD) -log $(CHANNEL)/eco_scan_shift.log $(FLOW_DIR)/eco.tcl
+
+$(CHANNEL)/final.stamp: FORCE | $(CHANNEL)/eco.odb
+	@$(STAMP) $@ $(CHANNEL)/eco.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/fill.tcl $(FLOW_DIR)/timing.tcl $(CHANNEL_SDC)
+$(CHANNEL)/final.odb: $(CHANNEL)/final.stamp
+	$(channel-env) CORNERS="slow fast" START_ODB=$(CHANNEL)/eco.odb SDC=constraints/tmrx_channel_wideband.sdc \
 	  $(OPENROAD) -log $(CHANNEL)/fill.log $(FLOW_DIR)/fill.tcl
 
 $(CHANNEL)/gds.stamp: FORCE | $(CHANNEL)/final.odb
