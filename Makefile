@@ -243,9 +243,10 @@ $(TOP)/cts.odb: $(TOP)/cts.stamp
 	  $(OPENROAD) -log $(TOP)/cts.log $(FLOW_DIR)/cts_top.tcl
 
 $(TOP)/grt.stamp: FORCE | $(TOP)/cts.odb
-	@$(STAMP) $@ $(TOP)/cts.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/route.tcl $(FLOW_DIR)/timing.tcl $(TOP_SDC)
+	@$(STAMP) $@ $(TOP)/cts.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/route.tcl $(FLOW_DIR)/timing.tcl $(TOP_SDC) \
+	  GRT_REPAIR=$(GRT_REPAIR_TOP)
 $(TOP)/grt.odb: $(TOP)/grt.stamp
-	$(top-env) CORNERS="slow fast" START_ODB=$(TOP)/cts.odb SDC=constraints/tmrx_wideband.sdc \
+	$(top-env) GRT_REPAIR=$(GRT_REPAIR_TOP) CORNERS="slow fast" START_ODB=$(TOP)/cts.odb SDC=constraints/tmrx_wideband.sdc \
 	  $(OPENROAD) -log $(TOP)/grt.log $(FLOW_DIR)/route.tcl
 
 $(TOP)/routed.stamp: FORCE | $(TOP)/grt.odb

@@ -43,9 +43,11 @@ SETUP_MARGIN    ?= 0.05
 HOLD_MARGIN     ?= 0.05
 
 # global routing: congested gcells that detailed routing may start with,
-# and timing repair on the global routes
+# and timing repair on the global routes (at the top, its buffers left the
+# spine's incremental route congested, GRT-0116)
 GRT_CONGESTION_LIMIT ?= 0
 GRT_REPAIR           ?= 1
+GRT_REPAIR_TOP       ?= 0
 
 # detailed routing: threads and the router's last pass
 ROUTE_THREADS    ?= 8

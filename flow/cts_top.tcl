@@ -102,10 +102,10 @@ read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 balance_clock_tree clk_core clk_core $::env(CTS_TARGET) $::env(CTS_TOLERANCE) \
-  $::env(CTS_MACRO_OFFSETS) 5 $reports/cts_balance.txt
+  $::env(CTS_MACRO_OFFSETS) 10 $reports/cts_balance.txt
 set host_latest [tcl::mathfunc::max {*}[dict values [::clock_balance::arrivals clk_host $::env(CTS_HOST_OFFSETS)]]]
 balance_clock_tree clk_host_pin clk_host [expr {$host_latest - $::env(CTS_TOLERANCE)}] $::env(CTS_TOLERANCE) \
-  $::env(CTS_HOST_OFFSETS) 5 $reports/cts_balance_host.txt
+  $::env(CTS_HOST_OFFSETS) 10 $reports/cts_balance_host.txt
 
 # Port budgets count from the tree's mean arrival, so the constraints are
 # read again once it exists.
