@@ -202,6 +202,24 @@ target at the channel clock pin.
 The top's front-end registers are delayed to the channel leaves' arrival.
 clk_host follows the same structure from the east.
 
+The top's trees are built in this order (``flow/cts_top.tcl``). A trunk of
+evenly spaced ``sg13g2_buf_16``, at most 450 um apart, runs along the
+spine's centre row from the clock switch at the west end (from clk_host's
+scan mux at the east end) to the spine's middle. There one ``buf_16``
+feeds one ``buf_16`` above each pair of channels, which drives the pair's
+two clock pins. The tree builder then builds the spine's register trees on
+the sink nets alone. Inside the channel the tree builder's tree is used
+with its cells kept off the SRAM column, because Metal2 and Metal4 are
+closed over the SRAMs and a clock net across the column detours round it.
+
+Both levels' trees are then padded toward the insertion target at the
+slow corner (``flow/clock_balance.tcl``): 2.4 ns inside the channel, and
+4.5 ns at the top with each channel pin counted at the channel's routed
+mean insertion. Early branches get a delay cell or buffer as high in the
+tree as their latest sink allows, and late branches lose single-fanout
+delay buffers or are moved one buffer up. clk_host at the top is padded to
+its latest sink, for hold between the top and the channels.
+
 5. Resets
 =========
 

@@ -78,17 +78,12 @@ set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -allow_congestion -congestion_iterations 50
-detailed_route -output_drc $reports/eco_${mode}_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-set antennas [check_antennas -report_file $reports/eco_antennas.txt]
-if {$antennas > 0} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-  detailed_placement
-  global_connect
-  detailed_route -output_drc $reports/eco_${mode}_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-  set antennas [check_antennas -report_file $reports/eco_antennas.txt]
-}
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+detailed_placement
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
+detailed_route -output_drc $reports/eco_${mode}_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+set antennas [check_antennas -report_file $reports/eco_antennas.txt]
 check_placement -verbose
 
 set markers 0
