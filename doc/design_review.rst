@@ -5,8 +5,7 @@ Morioka-TMRX Design Review
 1. Findings
 ===========
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the requirements and the plan. Each finding below comes
+The findings below were raised against the plan before design work, each
 with the case that fails, and the plan was fixed as stated. The last column
 names the test or run that covers the finding, and section 2 gives the state
 of each.
@@ -118,9 +117,10 @@ of each.
 2. State of Each Finding
 ========================
 
-The state of each finding's covering tests is given below, from the runs of
-the testbench on RTL (commit 666cc18), the clock switch test on RTL and the
-placement runs recorded in ``runs/``.
+The state of each finding's covering tests is given below, from the
+testbench and the project's own tests on RTL, the channel's first full
+sign-off (run r14) and the top's clock tree and global route (run r15).
+The top has not been routed, so no test has yet run on its final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -128,22 +128,29 @@ placement runs recorded in ``runs/``.
    * - ID
      - State
    * - DR-1
-     - Open. The scan muxes are in the RTL and the top's early sign-off in
-       scan_shift passes its constraint checks. The whole sign-off run and
-       the scan shift simulation have not been made.
+     - Partly covered. The scan shift simulation flushes all ten chains and
+       fails with the clk_wb scan mux held on clk_wb, on the previous
+       build's netlists (the top after its clock tree). The top's
+       scan_shift sign-off has not run.
    * - DR-2
-     - Covered. The clock switch test passes on RTL (shortest phase
-       3.7035 ns, longest switch 4.94 clk_nb cycles) and fails with the
-       interlock removed. The netlist run is still to be made.
+     - Covered on RTL and on the previous build's top netlist (shortest
+       phase 3.7035 ns, longest switch 4.94 clk_nb cycles, 600 writes and
+       3 seeds). The run on the final netlist waits for the routed top.
    * - DR-3, DR-4, DR-5
-     - Covered. The bench runs pass on RTL.
+     - Covered. The bench runs pass on RTL, and on the channel's netlist
+       in its sign-off (gatesim).
    * - DR-6, DR-10
-     - Covered at placement (top worst slack +0.001 ns in wideband). The
-       routed timing is still to be measured.
+     - Open. The top met setup at placement within 0.041 ns, and missed it
+       by 0.90 ns after its clock tree and by 1.32 ns on its global routes
+       (run r15), with the worst paths in the CORDIC and lock detector.
    * - DR-7
-     - Open. The flat timing script has not been written.
+     - Open. The flat timing script exists and fails as it should on the
+       previous build. It has not run on final databases. The top's tree
+       reaches 4.38 to 4.70 ns on placement estimates, with the channel
+       pins counted at the channel's mean, but the channel's own spread
+       after routing is 0.83 ns at the slow corner.
    * - DR-8
-     - Covered at zero delay by the clock switch test. The pulse-width
-       slack of static timing needs the whole sign-off run.
+     - Covered at zero delay by the clock switch test. The SDF run and
+       the pulse-width slack wait for the routed top.
    * - DR-9, DR-11, DR-12
      - Covered. The bench runs pass on RTL.

@@ -273,19 +273,23 @@ aspect of 1,400 to 970 and are rounded up to whole sites (0.48 um) and rows
      - 1,452.00 x 1,009.26 um
      - 1,465,446 um2
    * - Die width
-     - 20 + 1,452 + 40 + 1,452 + 20
-     - 2,984.00 um
+     - 20.16 + 1,452 + 39.84 + 1,452 + 20.16
+     - 2,984.16 um
    * - Die height
      - 20 + 1,009.26 + 240 + 1,009.26 + 20
      - 2,298.52 um
    * - Die area
-     - 2,984.00 x 2,298.52 um
-     - 6,858,784 um2
+     - 2,984.16 x 2,298.52 um
+     - 6,859,152 um2
    * - Aspect ratio
      - 2,984 / 2,299
      - 1.30
 
-The plain routing channels between partitions are at most 40 um wide.
+The plain routing channels between partitions are at most 40 um wide. The
+column gap is 39.84 um and the west and east margins 20.16 um, so that the
+channels' edges, and with them their Metal4 pins, lie on the 0.48 um
+track grid. The two SRAM pairs stand 7.56 um apart, because abutted SRAMs
+put Metal2 shapes 0.06 um apart.
 
 Inside the channel the four SRAMs form one column along the outer edge as
 two facing pairs (R0 above MX), each pair sharing a pin channel that opens

@@ -82,8 +82,11 @@ set srams [lsort -dictionary [lmap inst [$block getInsts] {
 }]]
 set sram_height [expr {[[[$block findInst [lindex $srams 0]] getMaster] getHeight] / double($dbu)}]
 set sram_width  [expr {[[[$block findInst [lindex $srams 0]] getMaster] getWidth] / double($dbu)}]
-set pair_height [expr {2 * $sram_height + $pin_channel}]
-set column_top  [expr {2 * $pair_height}]
+# The pairs stand 7.56 um (two rows) apart: abutted, the upper edges of
+# SRAM 1 and SRAM 2 put Metal2 shapes 0.06 um apart (1,036 M2.b errors).
+set pair_gap    7.56
+set pair_height [expr {2 * $sram_height + $pin_channel + $pair_gap}]
+set column_top  [expr {2 * $pair_height - $pair_gap}]
 if {[llength $srams] != 4 || $column_top > $height} {
   error "floorplan: [llength $srams] SRAMs in a column of $column_top um against a core of $height um"
 }

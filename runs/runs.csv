@@ -13,3 +13,11 @@ r09_channel_route,tmrx_channel,global_route,3b7962b,0.063,0.000,0.050,0,,374285,
 r09_channel_route,tmrx_channel,gds,3b7962b,0.945,0.000,0.001,0,431,374285,20991
 r10_top_clock_tree,tmrx,cts,3b7962b,-2.148,-200.138,-0.620,,,329147,23625
 r11_top_global_route,tmrx,global_route,3b7962b,-3.066,-295.468,-1.073,20,,330409,23857
+r12_channel_layers,tmrx_channel,place,559eade,0.301,0.000,-0.517,,,340931,19297
+r12_channel_layers,tmrx_channel,global_route,559eade,,,,1521,,,
+r13_channel_clock_route,tmrx_channel,cts,7fc0636,,,,,,,
+r13_channel_clock_route,tmrx_channel,gds,7fc0636,0.822,0.000,-0.009,0,1,377201,21165
+r14_channel_signoff,tmrx_channel,signoff,7fc0636,,,-0.746,,1041,,
+r15_top_trunk,tmrx,place,9eb3836,-0.041,-0.058,0.200,,,289023,21683
+r15_top_trunk,tmrx,cts,9eb3836,-0.901,-9.635,0.050,,,316346,23219
+r15_top_trunk,tmrx,global_route,9eb3836,-1.324,-78.099,-0.431,0,,315194,23318

@@ -13,10 +13,13 @@ SRAMs for the host. The block takes one sample per clk_core cycle in both
 bandwidth modes (clk_wb 135 MHz, clk_nb 42.8 MHz, switched live by a
 glitch-free mux).
 
-<img src="runs/tmrx_placed.png" width="360" alt="placed top level with four channels">
+<img src="runs/tmrx_channel_routed.png" width="360" alt="routed channel with its SRAM column">
 
 The specification is in `doc/` (start with `doc/specification.rst` and
 `doc/interface.rst`).
+
+The RTL is frozen at commit 170e9a9. Later RTL changes need a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
@@ -26,60 +29,65 @@ the commit it comes from.
 
 | Target | Specified | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 1 sample per core cycle | 1.0000 | bench `workload`, 4cb2431 |
-| Carrier loop latency | at most 13 cycles | 12 | bench `workload`, 4cb2431 |
-| Channel cells | 16,000 planned | 17,468 synthesized (16,362 without buffers and ties), 19,297 placed | r05, 426bb41 |
-| Top cells | 14,000 planned | 20,149 synthesized with the four channel instances, 21,464 placed | r05, 426bb41 |
-| Block cells | about 78,000 placed | 98,652 placed (21,464 + 4 x 19,297) | r05, 426bb41 |
-| Channel utilization | 52% | 51.8% at floorplan (1,398.2 x 971.5 um) | r05, 426bb41 |
-| Die aspect ratio | about 1.3:1 | 2,876.5 x 2,222.9 um, 1.294 | r05, 426bb41 |
-| Routing channel between partitions | at most 40 um | 40 um column gap (floorplan setting) | r05, 426bb41 |
-| Setup at placement, wideband, slow corner | at least -0.37 ns | channel +0.581 ns, top +0.001 ns | r05, 426bb41 |
-| Clock switch pulse width | no clk_core pulse under 3.7 ns | 3.7035 ns, RTL, 3 seeds | clock switch test, d57b397 |
-| Clock switch time | within 6 clk_nb cycles | 4.94 clk_nb cycles, RTL | clock switch test, d57b397 |
-| Channel after routing, wideband, extracted | setup met at slow, hold at slow and fast | setup +0.945 ns slow, hold +0.063 ns slow and +0.001 ns fast (flow's own timing) | r09, f6a137d |
-| Channel routing | no DRC | 431 router markers after five passes, over SRAM 3 and its pin channel | r09, f6a137d |
-| clk_core inside the channel | 2.0 to 2.4 ns, skew 0.3 ns | mean 2.29 ns, skew 0.84 ns slow, 0.40 ns fast | r09, f6a137d |
-| Top at global route, wideband | setup and hold met | setup -3.066 ns, hold -1.073 ns | r11, f6a137d |
-| clk_core insertion and skew, block | at most 5.1 ns, 0.7 ns | top registers 3.40 to 5.98 ns, skew 2.58 ns, channels not balanced against them | r10, r11, f6a137d |
-| West-port mean arrival | 4.5 ns within 0.2 ns | not measured | |
-| Static IR drop | at most 3% (2% channel, 1% top) | not measured | |
+| Throughput | 1 sample per core cycle | 1.0000 | bench `workload`, 170e9a9 |
+| Carrier loop latency | at most 13 cycles | 12 | bench `workload`, 170e9a9 |
+| Channel utilization | 52% | 52.02% routed (377,201 um2 of cells and 385,067 um2 of SRAMs over 1,465,446 um2) | r13, 7fc0636 |
+| Channel outline, die | fixed at RTL freeze | channel 1,452.00 x 1,009.26 um; die 2,984.16 x 2,298.52 um (6.86 mm2), 1.30:1 | r13, r15 |
+| Routing channels between partitions | at most 40 um | 39.84 um column gap (floorplan setting; the routed check waits for the routed top) | r15, a937181 |
+| Channel setup and hold, routed, extracted, wideband | met | setup +0.822 ns slow; hold +0.024 ns slow, -0.009 ns fast (flow's timing); sign-off: wideband and narrowband met, scan_shift hold -0.746 ns | r13, r14, 7fc0636 |
+| Channel routing, LVS, antennas | clean | 1 router marker; sign-off routing, LVS and antenna checks pass | r13, r14, 7fc0636 |
+| Channel DRC | clean | 1,036 M2.b at the SRAM 1 and 2 abutment, 5 NW.b1 | r14, 7fc0636 |
+| Channel electrical | within limits | 18 SRAM pins over slew, 20 over capacitance | r14, 7fc0636 |
+| Channel static IR drop | at most 3% per rail (summed over both levels) | sign-off ir check passes; the two-level sum waits for the top | r14, 7fc0636 |
+| clk_core inside the channel | 2.0 to 2.4 ns, skew 0.3 ns | 2.13 to 2.96 ns, mean 2.39 ns, skew 0.83 ns slow (0.37 ns fast) | r13, 7fc0636 |
+| clk_core insertion and skew, block | at most 5.1 ns, 0.7 ns | top registers and channel pins 4.38 to 4.70 ns on placement estimates; flat timing not run | r15, 9eb3836 |
+| West-port mean arrival | 4.5 ns within 0.2 ns | not measured on final databases | |
+| Top setup and hold, wideband | met | -0.041 ns at placement, -0.901 ns after the tree, -1.324 ns (hold -0.431 ns) at global route | r15, 9eb3836 |
+| Top detailed route, GDS | routed | stopped by DRT-0073 at two channel pins | r15, 9eb3836 |
+| Clock switch pulse width | no clk_core pulse under 3.7 ns | 3.7035 ns on RTL and on the previous build's top netlist | clock switch test, 6323737 |
+| Clock switch time | within 6 clk_nb cycles | 4.94 clk_nb cycles | clock switch test, 6323737 |
+| Scan chains | ten chains flushed at clk_scan | 10 of 10 on the previous build's netlists | scan shift, 3795a34 |
 | Sign-off, all three modes, both levels | SIGNOFF PASS | not reached (see below) | |
 
 ## Closed and open
 
 Closed: the specification and review table, bit-exact reference models of
-both levels, the full RTL, the self-checking testbench (twelve runs, all
-passing on RTL, with 100% of lines and 99.8% of branches covered), the
-mutant bars of both levels (`signoff --only mutants` passed at commit
-666cc18), per-mode constraints of both levels, and the flow through
-placement of both levels at full size, within the placement target.
+both levels, the full RTL (frozen), the self-checking testbench (twelve
+runs passing, with 100% of lines and 99.8% of branches covered), the
+mutant bars of both levels, per-mode constraints of both levels, the
+project's own scripts (scan shift, flat timing, four-state, clock switch
+with its SDF run, channel utilization, routing-channel widths and the IR
+sum of both levels), and the channel routed to GDS with its views.
 
-Open: the items below. Each miss of a sign-off check stands in
-`signoff/pending` with its figure.
+The channel's first full sign-off in all three modes (run r14, on the
+layout of r13) passed lock, design, size, structure, equivalence,
+placement, grid, crossings, parasitics, corners, coverage, macros, bench,
+rtl, constrained, clocks, exceptions, sdc, power, IR drop, gatesim,
+mutants, routing, LVS and antennas. It missed the items below, which stand
+in `signoff/pending` with their figures.
 
-- The channel is routed to GDS with its LEF, Liberty (slow, typical, fast)
-  and netlist. Its partial sign-off run passed lock, design, size,
-  structure, equivalence, placement, power, crossings and coverage, and
-  failed routing (shorts and spacings over SRAM 3 and its pin channel),
-  LVS (3 shorts from the same faults) and antennas (8 nets, worst ratio
-  260.88). Timing, DRC, IR drop and the netlist simulations were not
-  reached before the run was stopped.
-- The top stopped at global route. Its clock tree was built without
-  balancing against the channels, because the clock switch sits mid-spine
-  far from the source pins and balancing strung over a hundred delay
-  buffers per leaf. Its worst setup path is in the carrier loop's gain
-  stage (`tmrx_loop_gain`), which had no margin at placement.
-- The channel's clk_core skew misses its 0.3 ns target.
-- The flat timing script (insertion, west-port mean and skew across the
-  hierarchy), the scan shift simulation and the IR drop sum of both levels
-  are not written yet.
-- The clock switch test and the four-state check have run on RTL only, not
-  on the final netlist.
-- The block is about 26% over its planned cell count, mainly because the
-  CORDIC, the loop gain multiplies and the CIC integrators are larger than
-  the plan's estimates.
-- The RTL is not frozen.
+- Electrical: 18 SRAM pins over slew and 20 over capacitance, on nets that
+  detour round the SRAM column (Metal2 and Metal4 are closed over it).
+- Hold in scan_shift: 181 endpoints (worst -0.746 ns) where clk_host and
+  clk_core paths become one clock, and 68 `cr_rdata` outputs.
+- DRC: 1,036 M2.b where SRAM 1 and SRAM 2 abut, and 5 NW.b1.
+- The channel's clk_core skew (0.83 ns at the slow corner) misses the
+  plan's 0.3 ns, so the block's 0.7 ns cannot be met yet.
+
+The flow at the head of `main` already carries the fixes for the first
+three: a 7.56 um gap between the SRAM pairs (`flow/floorplan_channel.tcl`)
+and an ECO stage on the routed channel (`flow/eco.tcl`: slew, capacitance
+and hold in wideband, hold in scan_shift, then routed again). Neither has
+run to its end, so the channel's figures above come from commit 7fc0636.
+
+The top is open. Its clock trunk, channel-pin feed and padding reach
+4.38 to 4.70 ns at placement, but its setup misses by 0.90 ns after the
+tree and 1.32 ns at global route, and the router stops on two channel
+pins (DRT-0073) whose cause is not yet found. The top has no GDS, so its
+sign-off, the flat timing, the scan shift, switch and four-state runs on
+final netlists and the two-level IR sum have not run. The block is about
+26% over its planned cell count, mainly in the CORDIC, the loop gain
+multiplies and the CIC integrators.
 
 Not signed off: no level has given SIGNOFF PASS.
 
@@ -93,8 +101,8 @@ The project needs the tools below, as installed on the build machine.
 | Yosys (with `read_slang`) | Synthesis |
 | OpenROAD | Floorplan, grid, placement, clock tree, routing |
 | KLayout | GDS and layout pictures |
-| Verilator | Testbench |
-| Icarus Verilog | Clock switch test and four-state check |
+| Verilator | Testbench, scan shift simulation |
+| Icarus Verilog | Clock switch test (with its SDF run) and four-state check |
 | Python 3 with NumPy | Reference models and case generator |
 | IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` | Cells, SRAMs, rules |
 
@@ -105,8 +113,9 @@ The test command, which CI runs, is
     make ci
 
 It places both levels, checks them against the floorplan and scan targets,
-runs the early sign-off of both levels, the testbench under `signoff`, the
-clock switch test and the four-state check on RTL. Other targets:
+runs the early sign-off of both levels, the testbench, coverage and
+mutants under `signoff`, the clock switch test and the four-state check on
+RTL. Other targets:
 
 | Target | Result |
 |---|---|
@@ -115,6 +124,10 @@ clock switch test and the four-state check on RTL. Other targets:
 | `make check` | Floorplan, scan and constraint check of the placed levels |
 | `make early` | `signoff run --early` on both placed levels |
 | `make switch-test`, `make four-state` | The project's own RTL tests |
+| `make switch-test-netlist`, `make four-state-netlist`, `make switch-test-sdf` | The same on the final netlists, and the timed switch run |
+| `make scan-shift` | All ten chains flushed on the final netlists |
+| `make flat-timing` | Flat timing of both levels, clock bounds of the specification |
+| `make layout-targets` | Channel utilization, routing-channel widths, IR sum of both levels |
 | `make images` | Layout pictures |
 
 `build/` may be a link to a folder elsewhere. A stage is redone when the
