@@ -27,7 +27,11 @@ if {$routed} {
 
 # one corner in each session, so that no view takes another's delays
 set corner $::env(VIEW_CORNER)
+# The LEF obstructs the channel's own shapes, bloated by one spacing. With
+# every used layer obstructed whole, the router found no access to any pin
+# (DRT-0073); the top keeps its signals off the channels by obstructions of
+# its own (flow/floorplan_top.tcl).
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $level_dir/$level.lef
+  write_abstract_lef -bloat_factor 1 $level_dir/$level.lef
 }
 write_timing_model -library_name ${level}_$corner -cell_name $level $level_dir/${level}_$corner.lib

@@ -67,6 +67,24 @@ foreach name $channels place $places {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
+# The channels' views obstruct only their own shapes, so routing
+# obstructions on Metal2 to Metal5 keep the top's signals off them but for
+# a 2 um strip along each pin edge, where the pins are reached.
+set strip 2.0
+foreach name $channels {
+  set box [[$block findInst $name] getBBox]
+  set y1 [$box yMin]
+  set y2 [$box yMax]
+  if {[[$block findInst $name] getOrient] eq "R0"} {
+    set y2 [expr {$y2 - round($strip * $dbu)}]
+  } else {
+    set y1 [expr {$y1 + round($strip * $dbu)}]
+  }
+  foreach layer {Metal2 Metal3 Metal4 Metal5} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$box xMin] $y1 [$box xMax] $y2
+  }
+}
+
 # Rows stay only in the spine: the 20 um halo clears the column gap, and hard
 # blockages keep cells out of the margins.
 cut_rows -halo_width_x [expr {$gap / 2}] -halo_width_y 2.0
