@@ -56,21 +56,32 @@ A repair on the global routes left the spine's incremental route
 congested (GRT-0116), so the top skips it (``GRT_REPAIR_TOP=0``).
 
 4. Detailed route
-=================
+================
 
-The router stops before its first pass::
+The router first stopped before its first pass::
 
     [ERROR DRT-0073] No access point for u_channel_0/bb_data[0] (tmrx_channel).
     [ERROR DRT-0073] No access point for u_channel_2/bb_data[0] (tmrx_channel).
 
-The first attempt had the channels' west edges at x = 20 um, off the
-0.48 um track grid, and the error then named u_channel_2 alone. With the
-edges on the grid, the two west channels' first baseband pin still has no
-access point, while the same pin of the east channels has. Moving
-u_channel_0 one track, removing the diodes placed beside the channels'
-inputs, buffering the far pair's baseband nets, dropping the TopMetal1 and
-TopMetal2 track grids and allowing vias in pins each left the error as it
-was. Its cause is not found; the pending row records it.
+With the channels' west edges at x = 20 um, off the 0.48 um track grid,
+the error named u_channel_2 alone; the floorplan now puts every channel
+edge on the grid. The error then stayed when u_channel_0 was moved one
+track, when the diodes beside the channels' inputs were removed, when the
+far pair's baseband nets were buffered, when the TopMetal1 and TopMetal2
+track grids were dropped, when vias were allowed in pins, and when every
+standard cell and supply wire was deleted. Swapping u_channel_0 and
+u_channel_1 moved the error with the instance, so a test design of two
+channels and three nets was built from the channel's LEF alone. It failed
+on the first connected pin in the LEF's order, whichever that was, and
+passed once the LEF's obstruction, which covered the whole channel on
+Metal1 to TopMetal1 up to 0.63 um beyond its pin edge, was removed or
+stopped 2 um short of the pin edge.
+
+The channel's LEF is now written with its own shapes bloated by one
+spacing (``write_abstract_lef -bloat_factor 1``), and the top's floorplan
+obstructs Metal2 to Metal5 over each channel but for a 2 um strip along
+its pin edge, so that the top's signals still run only in the spine, the
+gap and the margins. The router then started normally.
 
 5. Figures
 ==========

@@ -13,7 +13,7 @@ SRAMs for the host. The block takes one sample per clk_core cycle in both
 bandwidth modes (clk_wb 135 MHz, clk_nb 42.8 MHz, switched live by a
 glitch-free mux).
 
-<img src="runs/tmrx_channel_routed.png" width="360" alt="routed channel with its SRAM column">
+<img src="runs/tmrx_routed.png" width="360" alt="routed top level with four channels">
 
 The specification is in `doc/` (start with `doc/specification.rst` and
 `doc/interface.rst`).
