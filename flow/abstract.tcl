@@ -29,9 +29,19 @@ if {$routed} {
 set corner $::env(VIEW_CORNER)
 # The LEF obstructs the channel's own shapes, bloated by one spacing. With
 # every used layer obstructed whole, the router found no access to any pin
-# (DRT-0073); the top keeps its signals off the channels by obstructions of
-# its own (flow/floorplan_top.tcl).
+# (DRT-0073), and the top keeps its signals off the channels by obstructions
+# of its own (flow/floorplan_top.tcl). The LEF also declares its origin and
+# X and Y symmetry, because the top places the north channels MX. Without
+# them KLayout drew those channels one channel height too low.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_factor 1 $level_dir/$level.lef
+  set file [open $level_dir/$level.lef]
+  set text [read $file]
+  close $file
+  regsub {(\n  FOREIGN \S+ 0 0 ;)} $text "\n  ORIGIN 0 0 ;\\1" text
+  regsub {(\n  SIZE [^;]+;)} $text "\\1\n  SYMMETRY X Y ;" text
+  set file [open $level_dir/$level.lef w]
+  puts -nonewline $file $text
+  close $file
 }
 write_timing_model -library_name ${level}_$corner -cell_name $level $level_dir/${level}_$corner.lib

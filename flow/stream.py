@@ -3,6 +3,7 @@
 # ============================================================================
 # Run as: klayout -b -r stream.py -rd design=NAME -rd in_def=DEF -rd out=GDS
 #         -rd map=LAYER_MAP -rd lefs="LEF..." -rd gds="GDS..."
+import os
 import sys
 
 import pya
@@ -10,7 +11,9 @@ import pya
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
 config.map_file = map
-config.lef_files = lefs.split()
+# KLayout takes relative LEF paths from the DEF's folder and skips a LEF it
+# does not find, so the paths are made absolute here.
+config.lef_files = [os.path.abspath(path) for path in lefs.split()]
 config.read_lef_with_def = True
 config.produce_cell_outlines = False
 config.macro_resolution_mode = 1

@@ -41,6 +41,14 @@ gds  = "$channel/final.gds"
 lib  = { slow = "$channel/tmrx_channel_slow.lib", typical = "$channel/tmrx_channel_typical.lib", fast = "$channel/tmrx_channel_fast.lib" }
 
 # ----------------------------------------------------------------------------
+# structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1) that the flow's scan stitching puts where chain 1 passes from clk_wb to clk_host registers"
+
+# ----------------------------------------------------------------------------
 # scan
 # ----------------------------------------------------------------------------
 [[inserted]]
