@@ -4,10 +4,14 @@
 include = "signoff/tmrx_channel.limits.toml"
 design  = "designs/tmrx_channel.json"
 
+# the channel's build folder
+[vars]
+dir = "build/tmrx_channel"
+
 [files]
-synth = "build/tmrx_channel/synth.v"
-odb   = "build/tmrx_channel/final.odb"
-gds   = "build/tmrx_channel/final.gds"
+synth = "$dir/synth.v"
+odb   = "$dir/final.odb"
+gds   = "$dir/final.gds"
 
 # ----------------------------------------------------------------------------
 # modes
