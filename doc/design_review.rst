@@ -118,9 +118,9 @@ of each.
 ========================
 
 The state of each finding's covering tests is given below, from the
-testbench and the project's own tests on RTL, the channel's first full
-sign-off (run r14) and the top's clock tree and global route (run r15).
-The top has not been routed, so no test has yet run on its final netlist.
+testbench and the project's own tests on RTL and on the final netlists of
+both levels, the channel's first full sign-off (run r14) and the top's
+routed layout and sign-off (run r16).
 
 .. list-table::
    :header-rows: 1
@@ -128,29 +128,28 @@ The top has not been routed, so no test has yet run on its final netlist.
    * - ID
      - State
    * - DR-1
-     - Partly covered. The scan shift simulation flushes all ten chains and
-       fails with the clk_wb scan mux held on clk_wb, on the previous
-       build's netlists (the top after its clock tree). The top's
-       scan_shift sign-off has not run.
+     - Covered by the scan shift simulation, which flushes all ten chains
+       on the final netlists and fails with the clk_wb scan mux held on
+       clk_wb. The top's scan_shift sign-off times shift but misses hold
+       on crossings that become one clock there (-1.346 ns).
    * - DR-2
-     - Covered on RTL and on the previous build's top netlist (shortest
-       phase 3.7035 ns, longest switch 4.94 clk_nb cycles, 600 writes and
-       3 seeds). The run on the final netlist waits for the routed top.
+     - Covered on RTL and on the final top netlist (shortest phase
+       3.7035 ns, longest switch 4.937 clk_nb cycles, 600 writes and 3
+       seeds).
    * - DR-3, DR-4, DR-5
      - Covered. The bench runs pass on RTL, and on the channel's netlist
        in its sign-off (gatesim).
    * - DR-6, DR-10
-     - Open. The top met setup at placement within 0.041 ns, and missed it
-       by 0.90 ns after its clock tree and by 1.32 ns on its global routes
-       (run r15), with the worst paths in the CORDIC and lock detector.
+     - Open. The top met setup at placement within 0.041 ns and misses it
+       by 0.621 ns in sign-off, with the worst paths in the lock detector
+       and the CORDIC.
    * - DR-7
-     - Open. The flat timing script exists and fails as it should on the
-       previous build. It has not run on final databases. The top's tree
-       reaches 4.38 to 4.70 ns on placement estimates, with the channel
-       pins counted at the channel's mean, but the channel's own spread
-       after routing is 0.83 ns at the slow corner.
+     - Open. Flat timing puts the west-port mean at 4.506 ns (wideband)
+       and 4.472 ns (narrowband), within 0.2 ns of 4.5 ns, but insertion
+       reaches 5.169 ns and skew 0.921 ns, from the channel's own spread.
    * - DR-8
-     - Covered at zero delay by the clock switch test. The SDF run and
-       the pulse-width slack wait for the routed top.
+     - Covered at zero delay by the clock switch test. The SDF run at the
+       slow corner reads a shortest low phase of 3.5455 ns, as the finding
+       expects; the pulse-width slack is judged by sign-off.
    * - DR-9, DR-11, DR-12
      - Covered. The bench runs pass on RTL.

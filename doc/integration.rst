@@ -32,6 +32,10 @@ target is given below.
    * - Output delay budget of ``dc_freq``, ``dc_freq_valid``
      - 65% of the selected source period
 
+The routed block of run r16 measures a mean arrival of 4.506 ns at the
+west-port registers in wideband and 4.472 ns in narrowband, at the slow
+corner, from the project's flat timing of both levels.
+
 The neighbour drives samples from its last adder and applies a frequency word
 in the cycle in which it arrives. The loop then has 12 clk_core cycles inside
 the block plus the neighbour's own delay.

@@ -25,28 +25,31 @@ report, a review or a failing test.
 
 The table gives the specification's targets against the figures measured
 so far. Each figure names the run that made it, recorded in `runs/`, and
-the commit it comes from.
+the commit it comes from. The top of r16 stands on the channel of r13;
+run r17 is the channel's next layout, with the SRAM gap and the ECO stage,
+on which the top has not yet been built.
 
 | Target | Specified | Measured | Run, commit |
 |---|---|---|---|
 | Throughput | 1 sample per core cycle | 1.0000 | bench `workload`, 170e9a9 |
 | Carrier loop latency | at most 13 cycles | 12 | bench `workload`, 170e9a9 |
-| Channel utilization | 52% | 52.02% routed (377,201 um2 of cells and 385,067 um2 of SRAMs over 1,465,446 um2) | r13, 7fc0636 |
-| Channel outline, die | fixed at RTL freeze | channel 1,452.00 x 1,009.26 um; die 2,984.16 x 2,298.52 um (6.86 mm2), 1.30:1 | r13, r15 |
-| Routing channels between partitions | at most 40 um | 39.84 um column gap (floorplan setting; the routed check waits for the routed top) | r15, a937181 |
-| Channel setup and hold, routed, extracted, wideband | met | setup +0.822 ns slow; hold +0.024 ns slow, -0.009 ns fast (flow's timing); sign-off: wideband and narrowband met, scan_shift hold -0.746 ns | r13, r14, 7fc0636 |
-| Channel routing, LVS, antennas | clean | 1 router marker; sign-off routing, LVS and antenna checks pass | r13, r14, 7fc0636 |
-| Channel DRC | clean | 1,036 M2.b at the SRAM 1 and 2 abutment, 5 NW.b1 | r14, 7fc0636 |
-| Channel electrical | within limits | 18 SRAM pins over slew, 20 over capacitance | r14, 7fc0636 |
-| Channel static IR drop | at most 3% per rail (summed over both levels) | sign-off ir check passes; the two-level sum waits for the top | r14, 7fc0636 |
-| clk_core inside the channel | 2.0 to 2.4 ns, skew 0.3 ns | 2.13 to 2.96 ns, mean 2.39 ns, skew 0.83 ns slow (0.37 ns fast) | r13, 7fc0636 |
-| clk_core insertion and skew, block | at most 5.1 ns, 0.7 ns | top registers and channel pins 4.38 to 4.70 ns on placement estimates; flat timing not run | r15, 9eb3836 |
-| West-port mean arrival | 4.5 ns within 0.2 ns | not measured on final databases | |
-| Top setup and hold, wideband | met | -0.041 ns at placement, -0.901 ns after the tree, -1.324 ns (hold -0.431 ns) at global route | r15, 9eb3836 |
-| Top detailed route, GDS | routed | stopped by DRT-0073 at two channel pins | r15, 9eb3836 |
-| Clock switch pulse width | no clk_core pulse under 3.7 ns | 3.7035 ns on RTL and on the previous build's top netlist | clock switch test, 6323737 |
-| Clock switch time | within 6 clk_nb cycles | 4.94 clk_nb cycles | clock switch test, 6323737 |
-| Scan chains | ten chains flushed at clk_scan | 10 of 10 on the previous build's netlists | scan shift, 3795a34 |
+| Channel utilization | 52% | 52.02% (r13), 52.5% (r17) | r13 7fc0636, r17 |
+| Channel outline, die | fixed at RTL freeze | channel 1,452.00 x 1,009.26 um (1,465,446 um2); die 2,984.16 x 2,298.52 um (6,859,151 um2), 1.30:1 | r13, r16 |
+| Routing channels between partitions | at most 40 um | 39.84 um column gap | r16, 6170b31 |
+| Channel setup and hold, sign-off | met in every mode | wideband and narrowband met; scan_shift hold -0.746 ns (r13); ECO'd channel +0.665 ns setup, +0.046 ns hold in the flow (r17) | r14, r17 |
+| Channel DRC | clean | 1,036 M2.b at the SRAM abutment, 5 NW.b1 (r13); r17 with a 7.56 um gap in progress | r14 |
+| Channel electrical | within limits | 18 SRAM pins over slew, 20 over capacitance (r13) | r14 |
+| clk_core inside the channel | 2.0 to 2.4 ns, skew 0.3 ns | 2.13 to 2.96 ns, mean 2.39 ns, skew 0.83 ns slow (r13); 2.12 to 3.06 ns (r17) | r13, r17 |
+| clk_core insertion, block | at most 5.1 ns | 5.169 ns wideband, 5.135 ns narrowband (flat timing) | r16 |
+| clk_core skew, block | at most 0.7 ns | 0.921 ns in both modes (flat timing) | r16 |
+| West-port mean arrival | 4.5 ns within 0.2 ns | 4.506 ns wideband, 4.472 ns narrowband | r16 |
+| Top setup, sign-off | met at slow with OCV | -0.621 ns (45 endpoints) | r16 |
+| Top hold, sign-off | met at slow and fast | -0.166 ns functional, -1.346 ns in scan_shift | r16 |
+| Top routing | clean | no router marker, no antenna violation in the flow | r16, 6170b31 |
+| Clock switch pulse width | no clk_core pulse under 3.7 ns | 3.7035 ns on the final top netlist (3 seeds, 600 writes each) | r16 |
+| Clock switch time | within 6 clk_nb cycles | 4.937 clk_nb cycles (zero delay); 5.023 in the SDF run at slow | r16 |
+| Scan chains | ten chains flushed at clk_scan | 10 of 10 on the final netlists | r16 |
+| Four-state after reset | no unknown control output | 280 checks passed on the final netlist | r16 |
 | Sign-off, all three modes, both levels | SIGNOFF PASS | not reached (see below) | |
 
 ## Closed and open
@@ -57,37 +60,27 @@ runs passing, with 100% of lines and 99.8% of branches covered), the
 mutant bars of both levels, per-mode constraints of both levels, the
 project's own scripts (scan shift, flat timing, four-state, clock switch
 with its SDF run, channel utilization, routing-channel widths and the IR
-sum of both levels), and the channel routed to GDS with its views.
+sum of both levels), both levels routed to GDS with the channel's views,
+and the first full sign-off runs of both levels in all three modes.
 
-The channel's first full sign-off in all three modes (run r14, on the
-layout of r13) passed lock, design, size, structure, equivalence,
-placement, grid, crossings, parasitics, corners, coverage, macros, bench,
-rtl, constrained, clocks, exceptions, sdc, power, IR drop, gatesim,
-mutants, routing, LVS and antennas. It missed the items below, which stand
-in `signoff/pending` with their figures.
+The channel's first full sign-off (r14, layout of r13) passed every check
+but electrical (SRAM pins over slew and capacitance), hold in scan_shift
+and DRC (M2.b where two SRAMs abut). The flow now leaves a gap between
+the SRAM pairs and repairs slew, capacitance and hold by an ECO stage on
+the routed channel (`flow/eco.tcl`). Its first run (r17) is being signed
+off. The channel's clk_core skew (0.83 to 0.94 ns at slow) misses the
+plan's 0.3 ns, and with it the block's 0.7 ns.
 
-- Electrical: 18 SRAM pins over slew and 20 over capacitance, on nets that
-  detour round the SRAM column (Metal2 and Metal4 are closed over it).
-- Hold in scan_shift: 181 endpoints (worst -0.746 ns) where clk_host and
-  clk_core paths become one clock, and 68 `cr_rdata` outputs.
-- DRC: 1,036 M2.b where SRAM 1 and SRAM 2 abut, and 5 NW.b1.
-- The channel's clk_core skew (0.83 ns at the slow corner) misses the
-  plan's 0.3 ns, so the block's 0.7 ns cannot be met yet.
+The top (r16) is routed to GDS without router markers. Its sign-off
+misses setup by 0.621 ns, hold by 0.166 ns in function and 1.346 ns in
+scan_shift, and its electrical limits on the merged repeater flops and
+four clock buffers; the DRC and LVS of the whole block were still running
+when these figures were taken. Flat timing puts the west-port mean on
+target but misses insertion (5.169 ns) and skew (0.921 ns). The misses
+stand in `signoff/pending` with their figures.
 
-The flow at the head of `main` already carries the fixes for the first
-three: a 7.56 um gap between the SRAM pairs (`flow/floorplan_channel.tcl`)
-and an ECO stage on the routed channel (`flow/eco.tcl`: slew, capacitance
-and hold in wideband, hold in scan_shift, then routed again). Neither has
-run to its end, so the channel's figures above come from commit 7fc0636.
-
-The top is open. Its clock trunk, channel-pin feed and padding reach
-4.38 to 4.70 ns at placement, but its setup misses by 0.90 ns after the
-tree and 1.32 ns at global route, and the router stops on two channel
-pins (DRT-0073) whose cause is not yet found. The top has no GDS, so its
-sign-off, the flat timing, the scan shift, switch and four-state runs on
-final netlists and the two-level IR sum have not run. The block is about
-26% over its planned cell count, mainly in the CORDIC, the loop gain
-multiplies and the CIC integrators.
+The block is about 26% over its planned cell count, mainly in the CORDIC,
+the loop gain multiplies and the CIC integrators.
 
 Not signed off: no level has given SIGNOFF PASS.
 
