@@ -79,10 +79,11 @@ set width  [um [$die dx]]
 set height [um [$die dy]]
 
 if {$level eq "tmrx_channel"} {
-  # 52% at the floorplan, and room left for the clock tree after repair
+  # The outline is fixed at 52% of the routed cell area, which the placed
+  # channel reaches once the tree and its repairs are in.
   set utilization [expr {($cell_area + $macro_area) / $core_area}]
-  result [expr {$utilization >= 0.50 && $utilization <= 0.60}] utilization \
-    [format "%.3f of %.0f x %.0f um (0.50 to 0.60 after repair)" $utilization $width $height]
+  result [expr {$utilization >= 0.46 && $utilization <= 0.56}] utilization \
+    [format "%.3f of %.0f x %.0f um (0.46 to 0.56 after placement repair)" $utilization $width $height]
 } else {
   set aspect [expr {$width / $height}]
   result [expr {abs($aspect - 1.30) <= 0.05}] aspect [format "%.3f of %.0f x %.0f um" $aspect $width $height]
@@ -108,14 +109,15 @@ result [expr {![llength $illegal]}] macros/legal [expr {[llength $illegal] ? [jo
 set sorted [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $macros]
 set orientations [lmap inst $sorted {$inst getOrient}]
 if {$level eq "tmrx_channel"} {
-  # one column on the west edge from the south edge, MX below R0 in each pair
+  # one column on the west edge from the south edge, MX below R0 in each
+  # pair, 100 um pin channels and 7.56 um between the pairs
   set west [lsort -unique [lmap inst $sorted {expr {[[$inst getBBox] xMin] == [$core xMin]}}]]
   set gaps {}
   foreach lower [lrange $sorted 0 end-1] upper [lrange $sorted 1 end] {
     lappend gaps [format %.1f [um [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]]
   }
   set ok [expr {[llength $sorted] == 4 && $orientations eq {MX R0 MX R0} && $west eq {1}
-                && [lindex $gaps 0] == 60.0 && [lindex $gaps 2] == 60.0
+                && [lindex $gaps 0] == 100.0 && [lindex $gaps 2] == 100.0 && [lindex $gaps 1] == 7.6
                 && [[lindex $sorted 0] getBBox] ne "" && [[[lindex $sorted 0] getBBox] yMin] == [$core yMin]}]
   result $ok macros/orientation "from south: $orientations, gaps $gaps um, on the west edge: $west"
 } else {
