@@ -45,7 +45,8 @@ on which the top has not yet been built.
 | West-port mean arrival | 4.5 ns within 0.2 ns | 4.506 ns wideband, 4.472 ns narrowband | r16 |
 | Top setup, sign-off | met at slow with OCV | -0.621 ns (45 endpoints) | r16 |
 | Top hold, sign-off | met at slow and fast | -0.166 ns functional, -1.346 ns in scan_shift | r16 |
-| Top routing | clean | no router marker, no antenna violation in the flow | r16, 6170b31 |
+| Top routing | clean | no router marker; sign-off routing and antenna checks pass | r16, 6170b31 |
+| Top static IR drop | at most 1% (3% summed over both levels) | VDD 12.4% at the spine's east end | r16 |
 | Clock switch pulse width | no clk_core pulse under 3.7 ns | 3.7035 ns on the final top netlist (3 seeds, 600 writes each) | r16 |
 | Clock switch time | within 6 clk_nb cycles | 4.937 clk_nb cycles (zero delay); 5.023 in the SDF run at slow | r16 |
 | Scan chains | ten chains flushed at clk_scan | 10 of 10 on the final netlists | r16 |
@@ -71,13 +72,20 @@ the routed channel (`flow/eco.tcl`). Its first run (r17) is being signed
 off. The channel's clk_core skew (0.83 to 0.94 ns at slow) misses the
 plan's 0.3 ns, and with it the block's 0.7 ns.
 
-The top (r16) is routed to GDS without router markers. Its sign-off
-misses setup by 0.621 ns, hold by 0.166 ns in function and 1.346 ns in
-scan_shift, and its electrical limits on the merged repeater flops and
-four clock buffers; the DRC and LVS of the whole block were still running
-when these figures were taken. Flat timing puts the west-port mean on
-target but misses insertion (5.169 ns) and skew (0.921 ns). The misses
-stand in `signoff/pending` with their figures.
+The top (r16) is routed to GDS without router markers or antenna
+violations, and its sign-off passed lock, design, size, structure, equiv,
+antenna, parasitics, corners, crossings, grid, constrained, exceptions,
+sdc, power, bench, coverage, macros, routing, placement and rtl. It
+misses setup by 0.621 ns and hold by 0.166 ns in function and 1.346 ns in
+scan_shift, the electrical limits on the merged repeater flops and four
+clock buffers, clock-pin slew (up to 519 ps at typical, where padding
+cells drive long leaf nets), the static VDD drop (12.4% at the spine's
+east end, against 1%) and gate-level simulation from one of its random
+starts, in which channel 0 streams a frame that no stimulus made. Its LVS
+needs the channel's own sign-off report on the same GDS, whose run is
+being repeated, and its DRC was still running. Flat timing puts the
+west-port mean on target but misses insertion (5.169 ns) and skew
+(0.921 ns). The misses stand in `signoff/pending` with their figures.
 
 The block is about 26% over its planned cell count, mainly in the CORDIC,
 the loop gain multiplies and the CIC integrators.
