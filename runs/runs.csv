@@ -21,3 +21,9 @@ r14_channel_signoff,tmrx_channel,signoff,7fc0636,,,-0.746,,1041,,
 r15_top_trunk,tmrx,place,9eb3836,-0.041,-0.058,0.200,,,289023,21683
 r15_top_trunk,tmrx,cts,9eb3836,-0.901,-9.635,0.050,,,316346,23219
 r15_top_trunk,tmrx,global_route,9eb3836,-1.324,-78.099,-0.431,0,,315194,23318
+r16_top_route_signoff,tmrx,place,6170b31,-0.178,-0.873,0.200,,,,
+r16_top_route_signoff,tmrx,cts,6170b31,-0.710,-9.386,0.050,,,,
+r16_top_route_signoff,tmrx,global_route,6170b31,-1.248,-83.158,-0.399,0,,,
+r16_top_route_signoff,tmrx,gds,6170b31,-0.740,-15.669,-0.233,0,0,318240,23858
+r16_top_route_signoff,tmrx,signoff,42fb4a0,-0.621,,-1.346,,,,
+r17_channel_eco,tmrx_channel,gds,6ab2488,0.665,0.000,0.046,0,1,384402,21665
