@@ -68,8 +68,11 @@ The channel's first full sign-off (r14, layout of r13) passed every check
 but electrical (SRAM pins over slew and capacitance), hold in scan_shift
 and DRC (M2.b where two SRAMs abut). The flow now leaves a gap between
 the SRAM pairs and repairs slew, capacitance and hold by an ECO stage on
-the routed channel (`flow/eco.tcl`). Its first run (r17) is being signed
-off. The channel's clk_core skew (0.83 to 0.94 ns at slow) misses the
+the routed channel (`flow/eco.tcl`). Its first run (r17) has passed in
+sign-off, among others, timing in all three modes, clocks, LVS, IR drop
+and gate-level simulation, and misses two antenna nets that the ECO's new
+route left and one Metal2 spacing at SRAM 1's pins; its DRC and electrical
+checks were still running. The top has not yet been built on it. The channel's clk_core skew (0.83 to 0.94 ns at slow) misses the
 plan's 0.3 ns, and with it the block's 0.7 ns.
 
 The top (r16) is routed to GDS without router markers or antenna
