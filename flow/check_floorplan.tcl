@@ -275,7 +275,12 @@ set chains_expected 2
 set chains 0
 foreach term [$block getBTerms] {
   if {![string match scan_out* [$term getName]] || [$term getNet] eq "NULL"} continue
+  # Placement may buffer the port, so buffers are passed on the way back.
   set driver [[$term getNet] getFirstOutput]
+  while {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set input [[$driver getInst] findITerm A]
+    set driver [expr {[$input getNet] eq "NULL" ? "NULL" : [[$input getNet] getFirstOutput]}]
+  }
   if {$driver ne "NULL" && [string match sg13g2_sdf* [[[$driver getInst] getMaster] getName]]} { incr chains }
 }
 if {$stitched == 0} {
