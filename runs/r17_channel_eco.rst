@@ -50,5 +50,19 @@ exceptions, sdc, bench, coverage, IR drop and gatesim. Slack failed only
 on the two scan_shift hold rows of the pending list, which this layout no
 longer needs, so every mode meets setup and hold. Antennas failed as
 above, and routing on one Metal2 spacing at SRAM 1's pins (251.873,
-236.975 um). DRC and the electrical check had not finished when this
-record was written.
+236.975 um).
+
+The kit's DRC deck found no M2.b any more, so the 7.56 um gap between the
+SRAM pairs cleared all 1,036; one NW.b1 remains at (351.57, 617.39). The
+electrical check still found 14 pins over slew and 15 over capacitance at
+the slow corner, now mostly on the SRAMs' read data into the frame
+reader's skid register (worst ``u_reader.skid_data[6]`` 3.979 ns against
+2.507) and two repair buffers (worst 370.9 fF against 300): the ECO's new
+route moved the wires that its repair had been sized for. The run's
+summary::
+
+    SIGNOFF FAIL tmrx_channel (not signed off): 23 passed; failed: routing,
+      antenna, slack, record; open: drc, electrical
+
+``record`` asks for a row in ``runs/signoff.csv`` from a run with
+``--record``, which the next run of the channel gives.

@@ -37,8 +37,8 @@ on which the top has not yet been built.
 | Channel outline, die | fixed at RTL freeze | channel 1,452.00 x 1,009.26 um (1,465,446 um2); die 2,984.16 x 2,298.52 um (6,859,151 um2), 1.30:1 | r13, r16 |
 | Routing channels between partitions | at most 40 um | 39.84 um column gap | r16, 6170b31 |
 | Channel setup and hold, sign-off | met in every mode | wideband and narrowband met; scan_shift hold -0.746 ns (r13); ECO'd channel +0.665 ns setup, +0.046 ns hold in the flow (r17) | r14, r17 |
-| Channel DRC | clean | 1,036 M2.b at the SRAM abutment, 5 NW.b1 (r13); r17 with a 7.56 um gap in progress | r14 |
-| Channel electrical | within limits | 18 SRAM pins over slew, 20 over capacitance (r13) | r14 |
+| Channel DRC | clean | 1,036 M2.b at the SRAM abutment, 5 NW.b1 (r13); 1 NW.b1 with a 7.56 um gap (r17) | r14, r17 |
+| Channel electrical | within limits | 18 SRAM pins over slew, 20 over capacitance (r13); 14 and 15 after the ECO (r17) | r14, r17 |
 | clk_core inside the channel | 2.0 to 2.4 ns, skew 0.3 ns | 2.13 to 2.96 ns, mean 2.39 ns, skew 0.83 ns slow (r13); 2.12 to 3.06 ns (r17) | r13, r17 |
 | clk_core insertion, block | at most 5.1 ns | 5.169 ns wideband, 5.135 ns narrowband (flat timing) | r16 |
 | clk_core skew, block | at most 0.7 ns | 0.921 ns in both modes (flat timing) | r16 |
@@ -68,11 +68,13 @@ The channel's first full sign-off (r14, layout of r13) passed every check
 but electrical (SRAM pins over slew and capacitance), hold in scan_shift
 and DRC (M2.b where two SRAMs abut). The flow now leaves a gap between
 the SRAM pairs and repairs slew, capacitance and hold by an ECO stage on
-the routed channel (`flow/eco.tcl`). Its first run (r17) has passed in
+the routed channel (`flow/eco.tcl`). Its first run (r17) passed in
 sign-off, among others, timing in all three modes, clocks, LVS, IR drop
-and gate-level simulation, and misses two antenna nets that the ECO's new
-route left and one Metal2 spacing at SRAM 1's pins; its DRC and electrical
-checks were still running. The top has not yet been built on it. The channel's clk_core skew (0.83 to 0.94 ns at slow) misses the
+and gate-level simulation; the SRAM gap cleared all M2.b. It misses two
+antenna nets and one Metal2 spacing left by the ECO's new route, one
+NW.b1, and 14 pins over slew and 15 over capacitance where the new route
+moved wires that the repair had been sized for. The top has not yet been
+built on it. The channel's clk_core skew (0.83 to 0.94 ns at slow) misses the
 plan's 0.3 ns, and with it the block's 0.7 ns.
 
 The top (r16) is routed to GDS without router markers or antenna
@@ -116,7 +118,8 @@ The test command, which CI runs, is
 
     make ci
 
-It places both levels, checks them against the floorplan and scan targets,
+It passed at commit b51418d from a fresh clone with an empty HOME, in
+about 48 minutes on a loaded machine. It places both levels, checks them against the floorplan and scan targets,
 runs the early sign-off of both levels, the testbench, coverage and
 mutants under `signoff`, the clock switch test and the four-state check on
 RTL. Other targets:
