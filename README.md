@@ -35,7 +35,7 @@ on which the top has not yet been built.
 | Carrier loop latency | at most 13 cycles | 12 | bench `workload`, 170e9a9 |
 | Channel utilization | 52% | 52.02% (r13), 52.5% (r17) | r13 7fc0636, r17 |
 | Channel outline, die | fixed at RTL freeze | channel 1,452.00 x 1,009.26 um (1,465,446 um2); die 2,984.16 x 2,298.52 um (6,859,151 um2), 1.30:1 | r13, r16 |
-| Routing channels between partitions | at most 40 um | 39.84 um column gap | r16, 6170b31 |
+| Routing channels between partitions | at most 40 um | 39.84 um, both column gaps of the routed top (layout-targets) | r16, 6170b31 |
 | Channel setup and hold, sign-off | met in every mode | wideband and narrowband met; scan_shift hold -0.746 ns (r13); ECO'd channel +0.665 ns setup, +0.046 ns hold in the flow (r17) | r14, r17 |
 | Channel DRC | clean | 1,036 M2.b at the SRAM abutment, 5 NW.b1 (r13); 1 NW.b1 with a 7.56 um gap (r17) | r14, r17 |
 | Channel electrical | within limits | 18 SRAM pins over slew, 20 over capacitance (r13); 14 and 15 after the ECO (r17) | r14, r17 |
