@@ -67,3 +67,18 @@ recorded for information, read a shortest high phase of 3.8615 ns and low
 phase of 3.5455 ns (18,254 phases under 3.7 ns, all lows of clk_wb
 cycles, as DR-8 expects), a longest switch of 5.023 clk_nb cycles and
 1.722 ns from the clk_wb pin to clk_core.
+
+5. Static IR drop
+=================
+
+Sign-off read a VDD drop of 12.394% against the top's 1%, at
+(2961.08, 1032.39). Binned along the spine, the drop grows steadily from
+x = 1,600 um to the east end, and is worst in the rows next to the
+channels (149 mV at the east end, 49 mV at x = 1,600 um). A first look at
+the grid found that the top's VDD TopMetal1 straps west of x = 1,500 um run
+from y = 37.5 to 2,262.5 um, across the two west channels, while those
+east of it stop at the spine's edges (1,038.87 to 1,259.37 um), clear of
+the TopMetal2 straps at y = 1,030 and 1,270 um. Why pdngen cut the straps
+differently over the two pairs, and whether the west straps pass the
+channels' own TopMetal1 straps cleanly, is not yet known; the block's DRC
+and LVS had not finished.
