@@ -82,7 +82,9 @@ SDF_THREADS         ?= 2
 
 # Annotation errors allowed. "Cannot find <first part of a flattened name>"
 # is expected and not counted, because Icarus then finds the whole name or
-# reports "Unable to find", which counts.
+# reports "Unable to find", which counts. An SDF file that cannot be opened
+# is only a warning in Icarus and counts as well. FIGURE lines are left out,
+# because host_reset_errors is one of them.
 SDF_ERRORS_MAX      ?= 0
 
 SDF_DIR := $(OUT)/sdf
@@ -118,7 +120,7 @@ sdf-run:
 	for seed in $(SDF_SEEDS); do \
 	  log=$(SDF_DIR)/seed_$$seed.log; \
 	  timeout $(SDF_TIMEOUT) vvp -n $(SDF_DIR)/tb.vvp +seed=$$seed > $$log 2>&1 || true; \
-	  errors=$$(grep -iE 'error' $$log | grep -vcE 'SDF ERROR.*Cannot find [^ ]+ in scope' || true); \
+	  errors=$$(grep -iE 'error|unable to' $$log | grep -v '^FIGURE ' | grep -vcE 'SDF ERROR.*Cannot find [^ ]+ in scope' || true); \
 	  expected=$$(grep -cE 'SDF ERROR.*Cannot find [^ ]+ in scope' $$log || true); \
 	  warnings=$$(grep -c 'SDF WARNING' $$log || true); \
 	  echo "seed $$seed: SDF errors $$errors (allowed $(SDF_ERRORS_MAX)), name lookups retried $$expected, warnings $$warnings"; \

@@ -56,12 +56,12 @@ module tb_clock_switch;
   localparam real TOLERANCE                 = 0.1;
 `ifdef SDF
   localparam bit  PHASE_BOUND   = 1'b0;
-  localparam real SOURCE_WINDOW = 1.0;
+  localparam bit  GATE_TRACE    = 1'b1;
   localparam real HOST_DRIVE    = 8.0;
   localparam real RESET_GUARD   = 4.0;
 `else
   localparam bit  PHASE_BOUND   = 1'b1;
-  localparam real SOURCE_WINDOW = 0.0;
+  localparam bit  GATE_TRACE    = 1'b0;
   localparam real HOST_DRIVE    = 1.0;
   localparam real RESET_GUARD   = 0.002;
 `endif
@@ -260,6 +260,7 @@ module tb_clock_switch;
   realtime nb_rise;
   realtime wb_pin_rise;
   realtime wb_pin_to_core;
+  realtime source_to_core;
   realtime core_rise;
   realtime core_fall;
   realtime shortest_high;
@@ -274,12 +275,15 @@ module tb_clock_switch;
   bit      taken_value;
   bit      item_ok;
   bit      core_started;
+  bit      wb_since_core;
+  bit      nb_since_core;
 
   initial begin
     wb_rise        = -1.0;
     nb_rise        = -1.0;
     wb_pin_rise    = -1.0;
     wb_pin_to_core = 0.0;
+    source_to_core = 0.0;
     shortest_high  = 1.0e9;
     shortest_low   = 1.0e9;
     longest_switch = 0.0;
@@ -290,6 +294,8 @@ module tb_clock_switch;
     switch_open    = 1'b0;
     item_ok        = 1'b1;
     core_started   = 1'b0;
+    wb_since_core  = 1'b0;
+    nb_since_core  = 1'b0;
   end
 
   always @(posedge clk_wb) begin
@@ -297,19 +303,30 @@ module tb_clock_switch;
   end
 
   always @(posedge source_wb) begin
-    wb_rise = $realtime;
+    wb_rise       = $realtime;
+    wb_since_core = 1'b1;
   end
 
   always @(posedge source_nb) begin
-    nb_rise = $realtime;
+    nb_rise       = $realtime;
+    nb_since_core = 1'b1;
   end
 
-  // the source that rose last, if within the window
+  // At zero delay clk_core rises in the time step of its source. In the
+  // timed run a gate output needs about 1.1 ns through the OR, the scan mux
+  // and the trunk buffers to reach clk_core, so the rise is traced to the one
+  // gate output that rose since the last rise, whatever that delay is.
   function automatic int source_of_rise();
-    if ($realtime - wb_rise <= SOURCE_WINDOW && wb_rise >= nb_rise) begin
+    if (GATE_TRACE) begin
+      if (wb_since_core == nb_since_core) begin
+        return -1;
+      end
+      return int'(nb_since_core);
+    end
+    if ($realtime == wb_rise && wb_rise >= nb_rise) begin
       return 0;
     end
-    if ($realtime - nb_rise <= SOURCE_WINDOW) begin
+    if ($realtime == nb_rise) begin
       return 1;
     end
     return -1;
@@ -374,12 +391,21 @@ module tb_clock_switch;
     if (core_source == 0) begin
       wb_pin_to_core = $realtime - wb_pin_rise;
     end
+    if (core_source == 0 && $realtime - wb_rise > source_to_core) begin
+      source_to_core = $realtime - wb_rise;
+    end
+    if (core_source == 1 && $realtime - nb_rise > source_to_core) begin
+      source_to_core = $realtime - nb_rise;
+    end
     if (core_source < 0) begin
       if (measuring) begin
-        $display("%0t: clk_core rises with neither source", $realtime);
+        $display("%0t: clk_core rises with %s source", $realtime,
+                 GATE_TRACE && wb_since_core ? "more than one" : "neither");
         item_ok = 1'b0;
       end
     end
+    wb_since_core = 1'b0;
+    nb_since_core = 1'b0;
     if (measuring && switch_open && core_source == int'(taken_value)) begin
       switch_open = 1'b0;
       done_time   = $realtime;
@@ -726,6 +752,7 @@ module tb_clock_switch;
     $display("FIGURE longest_switch_nb_cycles %0.3f", longest_switch / NB_PERIOD);
     $display("FIGURE phases_under_limit %0d", short_phases);
     $display("FIGURE clk_wb_pin_to_clk_core_ns %0.4f", wb_pin_to_core);
+    $display("FIGURE longest_source_to_clk_core_ns %0.4f", source_to_core);
     $display("FIGURE both_enables_high %0d", both_enabled);
     $display("FIGURE host_resets %0d", host_resets);
     $display("FIGURE host_resets_in_switch %0d", host_resets_in_switch);
