@@ -164,6 +164,28 @@ if {![llength $west]} {
 set setup_wns [ns [sta::worst_slack_cmd max]]
 set hold_wns  [ns [sta::worst_slack_cmd min]]
 
+# In shift, scan_en holds every scan flop's SCE at 1, and such a flop then
+# loads SCD and never D (next state SCE ? SCD : D). The library's hold check
+# on D has no condition, so shift hold is also given over the pins that
+# shift loads, with the D pins of flops whose SCE is a constant 1 left out.
+# A flop whose SCE is not constant keeps its D pin.
+set uncaptured {}
+if {$mode eq "scan_shift"} {
+  foreach enable [get_pins -hierarchical */SCE] {
+    if {[sta::pin_sim_logic_value $enable] ne "1"} continue
+    foreach pin [get_pins -of_objects [get_cells -of_objects $enable]] {
+      if {[get_property $pin lib_pin_name] eq "D"} {
+        lappend uncaptured $pin
+      }
+    }
+  }
+  if {![llength $uncaptured]} {
+    error "scan_en holds no SCE pin at 1 in $mode"
+  }
+  set_false_path -hold -to $uncaptured
+}
+set shift_hold_wns [ns [sta::worst_slack_cmd min]]
+
 # ----------------------------------------------------------------------------
 # bounds
 # ----------------------------------------------------------------------------
@@ -261,6 +283,10 @@ foreach chosen [lsort [array names ::clock_arrival::chosen]] {
 puts $report ""
 puts $report [format "%-16s %9.3f ns" setup_wns $setup_wns]
 puts $report [format "%-16s %9.3f ns" hold_wns $hold_wns]
+if {[llength $uncaptured]} {
+  puts $report [format "%-16s %9.3f ns, without the D pins of %d flops whose SCE is held at 1" shift_hold_wns \
+    $shift_hold_wns [llength $uncaptured]]
+}
 
 puts $report ""
 if {$bound} {
