@@ -80,6 +80,19 @@ CHANNEL_ECO_ITERATIONS ?= 12
 # SRAM output's net in the pin channel read 1.4 and 1.6 times their global
 # route estimate in run r19 (381.8 fF against 300, 85.1 against 64)
 CHANNEL_ECO_CAP_MARGIN ?= 50
+# span in um over which an SRAM output net of the channel gets a buf_4 at the
+# pin in the ECO: B_DOUT[21] of SRAM 3 spanned 259 um, was routed 400 um
+# long and read 68.05 fF against 64 in run r22; at 150 um ten nets qualify
+CHANNEL_ECO_SRAM_OUT_HPWL ?= 150
+# slew in ns over which an SRAM input of the channel gets a buf_4 beside its
+# pin in the ECO, three quarters of its limit of 0.5952: A_ADDR[3] of SRAMs
+# 2 and 3 passed the global-route repair and read 0.63 ns once routed in
+# run r24
+CHANNEL_ECO_SRAM_IN_SLEW  ?= 0.45
+# span in um over which a net of a drive-1 cell of the channel gets a buf_4
+# beside its driver on the ECO's new global routes: two hold cells drove
+# about 490 um each and read up to 0.34 pF against 0.3 in run r24
+CHANNEL_ECO_WEAK_SPAN     ?= 350
 # the same margin at the top, whose spine nets to four channels read up to
 # 361 fF against 300 at sign-off in run r21 after passing the ECO's repair
 # with 20%; and the setup margin of the top ECO's repair on extracted wires,

@@ -23,6 +23,12 @@ set eco_grt_hold       [expr {[info exists ::env(ECO_GRT_HOLD)] ? $::env(ECO_GRT
 # and setup repair on the extracted wires, with its margin in ns
 set eco_setup          [expr {[info exists ::env(ECO_SETUP)] ? $::env(ECO_SETUP) : 0}]
 set eco_setup_margin   [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
+# and the span in um over which an SRAM output gets a buffer at its pin (0: none)
+set eco_sram_out_span  [expr {[info exists ::env(ECO_SRAM_OUT_HPWL)] ? $::env(ECO_SRAM_OUT_HPWL) : 0}]
+# and the span in um over which a drive-1 cell's net gets a buffer (0: none)
+set eco_weak_span      [expr {[info exists ::env(ECO_WEAK_SPAN)] ? $::env(ECO_WEAK_SPAN) : 0}]
+# and the slew in ns over which an SRAM input counts as a violator (0: its limit)
+set eco_sram_in_slew   [expr {[info exists ::env(ECO_SRAM_IN_SLEW)] ? $::env(ECO_SRAM_IN_SLEW) : 0}]
 
 # Repair works on extracted wires. Placement estimates miss the detours
 # round the SRAM column, which left slew and capacitance over the SRAMs'
@@ -86,6 +92,30 @@ proc buffer_violators {tag} {
     }
   }
 
+  # SRAM inputs near their slew limit count as well, since the detailed
+  # route lengthens some nets round the SRAM column: A_ADDR[3] of SRAMs 2
+  # and 3 passed the global-route repair and read 0.63 ns against 0.5952
+  # once routed in run r24.
+  global block eco_sram_in_slew
+  if {$eco_sram_in_slew > 0} {
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} continue
+        set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq "NULL" || $pin eq ""} continue
+        set vertex [lindex [$pin vertices] 0]
+        set slew [sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]]
+        if {$slew <= $eco_sram_in_slew} continue
+        set name [get_full_name [$pin net]]
+        if {[dict exists $sram_loads $name] && $pin in [dict get $sram_loads $name]} continue
+        dict lappend sram_loads $name $pin
+      }
+    }
+  }
+
   set added 0
   dict for {name driver} $drivers {
     if {[string match eco_* [[$driver getInst] getName]]} continue
@@ -114,6 +144,116 @@ proc buffer_violators {tag} {
   return $added
 }
 
+# An SRAM's read data pin drives at most 64 fF, and the router takes some of
+# its nets round the SRAM column: in run r22 u_memory.g_sram[3].u_sram/
+# B_DOUT[21] spanned 259 um between its pins, was routed 400 um long and
+# read 68.05 fF at slow in sign-off, against 64. So each SRAM output whose
+# net spans more than ECO_SRAM_OUT_HPWL um gets a buf_4 beside the pin, and
+# the long wire hangs on that. The read paths have over 0.6 ns to spare.
+proc buffer_sram_outputs {tag span_um} {
+  global block
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set box [$net getTermBBox]
+      set span [expr {([$box dx] + [$box dy]) / 1000.0}]
+      if {$span <= $span_um} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} { lassign [$inst getLocation] x y }
+      lappend nets [list [$net getName] $x $y $span]
+    }
+  }
+  set report [open $::reports/eco_${tag}_sram_outputs.txt w]
+  set added 0
+  foreach item $nets {
+    lassign $item name x y span
+    insert_buffer -net $name -buffer_cell sg13g2_buf_4 -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco_${tag}_sram_$added -net_name eco_${tag}_sram_net_$added
+    puts $report [format "%-48s %8.1f um" $name $span]
+    incr added
+  }
+  close $report
+  puts "eco $tag: $added buffers beside SRAM outputs whose nets span over $span_um um"
+  return $added
+}
+
+# Sign-off counts an antenna diode as a load, so a net with eight loads that
+# gets diodes breaks the kit's fanout limit of 8: a trial rebuild of the
+# channel on scaled wires left two of the ECO's buf_8 drivers at fanouts of
+# 10 and 9 so, and run r24 one at 16 after eight diodes of an antenna round.
+# Once diodes are placed, each net over the limit hands its tightest group
+# of loads, diodes with the gates beside them, to a buf_4 at their centre.
+proc guard_fanout {tag limit} {
+  global block reports
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set report [open $reports/eco_${tag}_fanout.txt w]
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set loads {}
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr count
+      if {[[[$iterm getInst] getMaster] isBlock]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+      lappend loads [list $x $y $iterm]
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { incr count }
+    }
+    if {$count <= $limit} continue
+
+    # k loads behind one buffer take k - 1 from the count
+    set k [expr {$count - $limit + 1}]
+    if {$k > [llength $loads] || $k > $limit} {
+      puts $report [format "%-48s %4d loads, left as it is" [$net getName] $count]
+      continue
+    }
+    set best {}
+    set best_span -1
+    foreach seed $loads {
+      lassign $seed sx sy
+      set near [lsort -integer -index 3 [lmap item $loads {
+        list {*}$item [expr {abs([lindex $item 0] - $sx) + abs([lindex $item 1] - $sy)}]
+      }]]
+      set group [lrange $near 0 [expr {$k - 1}]]
+      set xs [lmap item $group {lindex $item 0}]
+      set ys [lmap item $group {lindex $item 1}]
+      set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {$best_span < 0 || $span < $best_span} {
+        set best $group
+        set best_span $span
+      }
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap item $best {lindex $item 0}]] / double($k))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap item $best {lindex $item 1}]] / double($k))}]
+    set buffer [odb::dbInst_create $block $master eco_${tag}_fanout_$added]
+    set split [odb::dbNet_create $block eco_${tag}_fanout_net_$added]
+    $split setSigType SIGNAL
+    foreach item $best {
+      set iterm [lindex $item 2]
+      $iterm disconnect
+      $iterm connect $split
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $split
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts $report [format "%-48s %4d loads, %d behind %s" [$net getName] $count $k [$buffer getName]]
+    incr added
+  }
+  close $report
+  puts "eco $tag: $added buffers for nets over fanout $limit"
+  return $added
+}
+
 # Only new and resized cells move in legalization.
 proc legalize_changed {cells} {
   set block [ord::get_db_block]
@@ -139,6 +279,9 @@ foreach inst [$block getInsts] {
 remove_fillers
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 if {"design" in $::env(ECO_STEPS)} {
+  if {$eco_sram_out_span > 0} {
+    buffer_sram_outputs $mode $eco_sram_out_span
+  }
   if {$eco_drive} {
     buffer_violators $mode
   }
@@ -218,6 +361,44 @@ if {$eco_grt_repair} {
   repair_design -slew_margin 20 -cap_margin $eco_grt_cap_margin
   if {$eco_grt_hold} {
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+    # A hold buffer takes over its driver's whole net: in a trial rebuild of
+    # the channel a dlygate4sd3_1 so drove 478 um and read 331.4 fF against
+    # 300 at sign-off. The hold buffers' nets are repaired as the rest.
+    repair_design -slew_margin 20 -cap_margin $eco_grt_cap_margin
+  }
+
+  # Cells of drive 1 keep long nets that the estimates pass: in run r24 two
+  # hold cells (dlygate4sd3_1) each drove about 490 um and read up to 0.34 pF
+  # against 0.3 once routed. Each such net over ECO_WEAK_SPAN um gets a
+  # buf_4 beside its driver.
+  if {$eco_weak_span > 0} {
+    set master [[ord::get_db] findMaster sg13g2_buf_4]
+    set index 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      if {![regexp {^sg13g2_(dlygate4sd[123]|buf|inv)_1$} [[[$driver getInst] getMaster] getName]]} continue
+      set box [$net getTermBBox]
+      if {([$box dx] + [$box dy]) / 1000.0 <= $eco_weak_span} continue
+      lassign [$driver getAvgXY] found x y
+      if {!$found} { lassign [[$driver getInst] getLocation] x y }
+      set buffer [odb::dbInst_create $block $master eco_grt_weak_$index]
+      set long [odb::dbNet_create $block eco_grt_weak_net_$index]
+      $long setSigType SIGNAL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $long
+        }
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $long
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      incr index
+    }
+    puts "eco $mode: $index buffers behind drive-1 cells of nets over $eco_weak_span um"
   }
   legalize_changed $cells
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
@@ -230,7 +411,11 @@ set congested [file exists $reports/eco_congestion.rpt]
 # detailed routing and antennas
 # ----------------------------------------------------------------------------
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $eco_antenna_margin
+global_route -start_incremental
+guard_fanout $mode 8
 detailed_placement
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+set congested [file exists $reports/eco_congestion.rpt]
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 proc eco_route {tag} {
@@ -251,7 +436,10 @@ if {$congested && $antennas > 0} {
 for {set round 1} {!$congested && $round <= $eco_antenna_rounds && $antennas > 0} {incr round} {
   remove_fillers
   repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin $eco_antenna_margin
+  global_route -start_incremental
+  guard_fanout ${mode}_antenna$round 8
   detailed_placement
+  global_route -end_incremental
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   eco_route _antenna$round

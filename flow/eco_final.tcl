@@ -29,6 +29,34 @@ foreach inst [$block getInsts] {
 set fillers [llength [lsearch -all [dict values $cells] {sg13g2_fill_*}]]
 remove_fillers
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# The repair on extracted wires sizes its buffers on estimates (EST-0027)
+# and leaves nets that case analysis holds constant alone, so weak drivers
+# of long nets stayed: sign-off of run r23 read a buf_1 driving 1,014 um
+# (place6433, 314.8 fF against 300) and the inv_1 of the inverted scan_mode
+# driving 2,057 um to nine loads (2.659 ns against 2.507). Such wires take
+# about 0.3 fF/um at slow there, so a buffer or inverter of drive 1 whose
+# net spans over 650 um, or of drive 2 over 1,300 um, becomes drive 4.
+set db [ord::get_db]
+set report [open $reports/eco_final_upsized.txt w]
+set upsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  set name [[$inst getMaster] getName]
+  if {![regexp {^sg13g2_(buf|inv)_([12])$} $name -> kind drive]} continue
+  set box [$net getTermBBox]
+  set span [expr {([$box dx] + [$box dy]) / 1000.0}]
+  if {$span <= 650.0 * $drive} continue
+  $inst swapMaster [$db findMaster sg13g2_${kind}_4]
+  puts $report [format "%-32s %-14s %8.1f um  -> sg13g2_%s_4" [$inst getName] $name $span $kind]
+  incr upsized
+}
+close $report
+puts "eco_final: $upsized drivers of long nets upsized"
+
 repair_design -slew_margin 10 -cap_margin 10
 if {[info exists ::env(ECO_FINAL_HOLD_MARGIN)]} {
   repair_timing -hold -hold_margin $::env(ECO_FINAL_HOLD_MARGIN) -max_buffer_percent 5

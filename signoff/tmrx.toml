@@ -114,3 +114,13 @@ from   = ["rst_host_n"]
 to     = ["u_reset_host.stage_1", "u_reset_host.stage_2", "u_reset_host_seen.stage_1", "u_reset_host_seen.stage_2"]
 modes  = ["wideband", "narrowband"]
 reason = "raw host reset into its synchronizers on clk_host and, as seen by the core side, on clk_core"
+
+# ----------------------------------------------------------------------------
+# decks
+# ----------------------------------------------------------------------------
+# The extra rules are left out at the top, as a release leaves them out over
+# 10,000 cells. Their longest deck took 1 h 42 min on one channel in run r22,
+# and the top's flat layout holds four channels, so it would outlast a run.
+# Each channel's own run checks them on the channel's GDS.
+[decks]
+extra_rules = false
