@@ -83,13 +83,13 @@
       "+test=narrowband +seed=2",
       "+test=fm +seed=3",
       "+test=longframe +seed=4",
-      "+test=switch,west_follow +seed=5,16",
+      "+test=switch,west_follow,lockstep +seed=5,16,20",
       "+test=reset_core +seed=6",
       "+test=reset_host +seed=7",
       "+test=reset_both +seed=8",
       "+test=poll +seed=9",
       "+test=stalls +seed=10",
-      "+test=narrowloop,rate,scan_clock +seed=11,17,18",
+      "+test=narrowloop,rate,scan_clock,low_gain +seed=11,17,18,19",
       "+test=meet,apply_after_reset,disable_midframe,length_change +seed=12,13,14,15"
     ]
   },

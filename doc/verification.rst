@@ -389,8 +389,83 @@ registers differed in 2,994,973 and 1,517 cycles, and no output or
 decimator output differed. The same comparison with the third comb's
 difference mutated instead failed within 146 cycles.
 
-The top's mutant run, whose bar it passes, also leaves four mutants of its
-control draw alive that no test has yet been written for: 91 (``step[2]``
-of the Costas loop filter), 99 and 103 (``load`` and ``capture`` of the
-status snapshot) and 105 (``state_wb`` of the clock switch without reset).
-They are open weaknesses of the testbench.
+The top's mutant run left four survivors in its control draw. Three of them
+now fail the ``low_gain`` or the ``lockstep`` run, and the fourth changes no
+port under legal stimulus. With these runs the top's mutant run caught 30 of
+30 mutants of the full draw and 19 of 20 of the control draw, 105 being the
+survivor. The four are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Answer
+   * - 91, ``tmrx_loop_filter.sv`` line 83, ``step[2]`` stuck at 0 for
+       ``sum_carry_low`` in channel 1's Costas filter
+     - ``low_gain`` fails on channel 1's final COSTAS_FREQ and
+       BITSYNC_FREQ, and ``lockstep`` on the same registers once its
+       samples have stopped
+   * - 99, ``tmrx_status_snapshot.sv`` line 92, ``load`` stuck at 1 in
+       channel 3
+     - ``lockstep`` fails on channel 3's COSTAS_FREQ and BITSYNC_FREQ in a
+       core reset
+   * - 103, ``tmrx_status_snapshot.sv`` line 60, ``capture`` inverted for
+       ``held`` in channel 1
+     - ``lockstep`` fails on channel 1's COSTAS_FREQ and BITSYNC_FREQ in a
+       core reset
+   * - 105, ``tmrx_clock_switch.sv`` line 104, ``state_wb`` without reset
+     - No port sees it (see below)
+
+Every other case sets both Costas shifts to 16 or more. The low 16 bits of
+the loop filter's integral and proportional terms are then 0, and the carry
+that mutant 91 drops is always 0. The ``low_gain`` case is the workload's
+closed loop for 16,000 samples, with channels 1 to 3 at a KP_SHIFT and
+KI_SHIFT of 14 and frames of two words. Channel 0 is left off because its
+loop does not pull in within the case at these gains. The run checks the
+words, frames and final registers against the models as in section 2, and
+follows ``scan_clock`` in one simulation.
+
+The two snapshot mutants change only which capture the host copy holds and
+when. Mutant 99 loads the held register at every clk_host edge, and mutant
+103 keeps capturing until the host side loads. Every value read is still one
+that the models hold, which is why the other runs pass on both. The
+``lockstep`` run, after ``west_follow``, programs the four channels alike
+(SC_FREQ at 3/64 of the sample rate, R of 4, Costas shifts of 14 and a sync
+word that random bits do not match) and restarts them together with a core
+reset. From then on the four channels hold the same status at every clk_core
+edge. Random samples run for 200 to 800 cycles before each of 40 further
+core resets, asserted in mid-traffic. A core reset stops the four snapshots
+at one clk_host edge, and while it is held COSTAS_FREQ and BITSYNC_FREQ must
+read the same in every channel, and at every eighth reset STATUS,
+FRAMES_WRITTEN, FRAMES_DROPPED and SYNC_COUNT as well. A capture made in the
+clk_host cycle in which the reset is asserted is never loaded by the design,
+while mutant 99 shows it. Every second reset is therefore asserted in the
+last 3 ns of a clk_host cycle, which leaves most of that cycle for such a
+capture. All six registers are compared once more after the samples have
+stopped. The run sees a fault in one copy of the channel, and a snapshot
+fault common to all four copies would pass it.
+
+Mutant 105 changes no port under legal stimulus. ``state_wb`` is read only
+by its synchronizer to clk_host, and a select is taken only when the host
+copy of ``state_nb`` has reached the taken value as well. After a core reset
+both designs load ``state_wb`` with 0 at the clk_wb edge after the one at
+which ``enable_wb`` rises, 7.4 ns after it. From that edge on they agree,
+since the flop then holds the same value and sees the same inputs.
+``state_nb`` is reset to 1 and falls at the third clk_nb edge after
+``enable_wb`` rises at the earliest, at least 46.7 ns after it. Its host
+copy is reset to 1 with ``rst_core_seen_n`` and samples at the same clk_host
+edges as that of ``state_wb``. While ``state_wb`` can differ, the host side
+therefore sees ``state_nb`` at 1, ``settled`` is 0 in both designs and no
+select is taken. In scan_mode all three clocks are clk_scan, and the order
+still holds. The prover takes the clocks as free inputs, and a clk_wb that
+stops for a few clk_nb cycles after ``enable_wb`` rises does show the
+difference, which the clocks of the Interface document never do.
+
+This was also run in a scratch comparison of ``tmrx_clock_switch``, with its
+reset synchronizers, against a copy without the reset, in Icarus. Each of
+six seeds ran 200,000 clk_host cycles with the clocks at their periods and
+random phases, about 6,000 select changes and 160 core resets of 400 ns to
+1.4 us at random times, with ``state_wb`` starting at 0. ``state_wb``
+differed at 497 of 964 releases, and no output differed. With clk_wb stopped
+for 400 ns after the edge at which ``enable_wb`` rises, the outputs differed
+from the first release on.

@@ -554,6 +554,15 @@ def main():
                      offset_hz=20.0, rate_hz_per_s=0.0, noise_rms=800.0, lock_window=13, status_channels=None,
                      amplitude=11000.0)
 
+    # Costas gains below one NCO LSB per error LSB, so that the loop filter's
+    # low segments are not 0 and their carries reach the word. Channel 0 is
+    # left off because its loop does not pull in within the case at these gains.
+    low_gain_plan = channel_plan([0, 1, 1, 1], [2, 2, 2, 2])
+    for spec in low_gain_plan:
+        spec["config"].update(costas_kp_shift=14, costas_ki_shift=14)
+    closed_loop_case("low_gain", "Costas gains below one LSB", 21, 16000, WIDEBAND_HZ, wideband_gains,
+                     low_gain_plan, offset_hz=4.0e3, rate_hz_per_s=2.0e6, noise_rms=30.0, status_channels=None)
+
     switch_case(8000)
     rate_case(8000)
     long_frame_case()

@@ -2916,6 +2916,119 @@ module tmrx_tb;
   endtask
 
   // ==========================================================================
+  // Channels in lockstep
+  // ==========================================================================
+
+  // Four channels with one configuration restart at one clk_core edge after
+  // a core reset, and then hold the same status at every edge. The next core
+  // reset stops all four snapshots at one clk_host edge, so every status
+  // register must read the same in each channel while that reset is held.
+  localparam int          LOCKSTEP_ROUNDS = 40;
+  localparam logic [31:0] LOCKSTEP_BASE   = 32'h2468ACE1;
+
+  task automatic lockstep_compare(input string what, input bit all_status, output logic [31:0] costas);
+    logic [7:0]  offsets [$];
+    logic [31:0] first;
+    logic [31:0] data;
+    offsets = '{CH_COSTAS_FREQ, CH_BITSYNC_FREQ};
+    if (all_status) offsets = '{CH_STATUS, CH_FRAMES_WRITTEN, CH_FRAMES_DROPPED, CH_SYNC_COUNT, CH_COSTAS_FREQ, CH_BITSYNC_FREQ};
+    costas = '0;
+    foreach (offsets[index]) begin
+      reg_read_word(channel_address(0, offsets[index]), first);
+      if (offsets[index] == CH_COSTAS_FREQ) costas = first;
+      for (int k = 1; k < 4; k++) begin
+        reg_read_word(channel_address(k, offsets[index]), data);
+        if (data !== first) begin
+          fail($sformatf("%s: channel %0d reads 0x%08h at offset 0x%02h, channel 0 reads 0x%08h",
+                         what, k, data, offsets[index], first));
+        end
+      end
+    end
+  endtask
+
+  // Core reset in mid-traffic, held over the reads. A capture made in the
+  // clk_host cycle in which the reset comes is never loaded, so every other
+  // reset comes in the last 3 ns of a cycle, which leaves most of it for one.
+  task automatic lockstep_reset(input string what, input bit compare, input bit all_status, input bit late,
+                                output logic [31:0] costas);
+    real asserted;
+    if (trace) note(what);
+    if (late) begin
+      host_fall_wait();
+      #(host_period - high_time(host_period) - 0.1 - random_below(2900) / 1000.0);
+    end else begin
+      #(random_below(7000) / 1000.0 + 0.013);
+    end
+    rst_core_n = 1'b0;
+    asserted = $realtime;
+    stim_mode = STIM_IDLE;
+    word_mode = WORDS_FREE;
+    costas = '0;
+    repeat (4) host_fall_wait();
+    if (compare) lockstep_compare(what, all_status, costas);
+    if ($realtime - asserted < RESET_MINIMUM_NS) #(RESET_MINIMUM_NS - ($realtime - asserted));
+    clear_of_wb_edge();
+    rst_core_n = 1'b1;
+    core_cycles(LOOP_LATENCY + 4);
+    wait_applied(1'b1, 4'b1111, what);
+    settle_clock(0);
+  endtask
+
+  task automatic lockstep_stream(int cycles);
+    word_base = LOCKSTEP_BASE;
+    word_mode = WORDS_BASE;
+    stim_mode = STIM_RANDOM;
+    core_cycles(cycles);
+  endtask
+
+  task automatic run_lockstep();
+    logic [31:0] sync_word;
+    logic [31:0] costas;
+    logic [31:0] last_costas;
+    int          moved;
+    power_on_reset();
+    frames_unchecked = 1'b1;
+
+    // Costas gains below one NCO LSB per error LSB, as in the low_gain case,
+    // and a sync word that random bits do not match
+    sync_word = random32();
+    reg_write_word(TOP_FREQ_BASE, LOCKSTEP_BASE);
+    reg_write_word(TOP_APPLY, 32'h1);
+    for (int k = 0; k < 4; k++) begin
+      reg_write_word(channel_address(k, CH_SC_FREQ), 32'h0C000000);
+      reg_write_word(channel_address(k, CH_CIC), 32'h00000903);
+      reg_write_word(channel_address(k, CH_COSTAS), 32'h00000E0E);
+      reg_write_word(channel_address(k, CH_SYMBOL_FREQ), 32'h40000000);
+      reg_write_word(channel_address(k, CH_BITSYNC), 32'h00000E16);
+      reg_write_word(channel_address(k, CH_SYNC_WORD), sync_word);
+      reg_write_word(channel_address(k, CH_SYNC_MASK), 32'hFFFFFFFF);
+      reg_write_word(channel_address(k, CH_FRAME), 32'h00000002);
+      reg_write_word(channel_address(k, CH_CONTROL), 32'h1);
+    end
+    wait_applied(1'b1, 4'b1111, "lockstep setup");
+    lockstep_reset("lockstep start", 1'b0, 1'b0, 1'b0, costas);
+
+    // random samples, then a core reset
+    moved = 0;
+    last_costas = 32'h0C000000;
+    for (int round = 0; round < LOCKSTEP_ROUNDS; round++) begin
+      lockstep_stream(200 + random_below(600));
+      lockstep_reset($sformatf("lockstep core reset %0d", round), 1'b1, round % 8 == 0, round % 2 == 1, costas);
+      if (costas != last_costas) moved++;
+      last_costas = costas;
+    end
+
+    // the status once the samples have stopped
+    lockstep_stream(4000);
+    stim_mode = STIM_IDLE;
+    wait_drained();
+    #(2000.0);
+    lockstep_compare("lockstep after the samples", 1'b1, costas);
+    note($sformatf("%0d core resets, COSTAS_FREQ new at %0d of them", LOCKSTEP_ROUNDS, moved));
+    if (moved < LOCKSTEP_ROUNDS - 2) fail("the status hardly changed between core resets, so the snapshots were not exercised");
+  endtask
+
+  // ==========================================================================
   // Register clock in scan_mode
   // ==========================================================================
 
@@ -3094,6 +3207,8 @@ module tmrx_tb;
       "length_change":     run_length_change();
       "rate":              run_case("rate", 1'b0);
       "scan_clock":        run_scan_clock();
+      "low_gain":          run_case("low_gain", 1'b0);
+      "lockstep":          run_lockstep();
       default:             fail($sformatf("no test named %s", name));
     endcase
   endtask
