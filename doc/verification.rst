@@ -69,6 +69,10 @@ carry the payload that was sent. The cases are listed below.
        LOOP_KII at a shift of 9 and an odd phase error. Every rate term then
        ends in bit 7, which the other cases leave at 0 (shifts of 8 and 3)
        or reach only with terms near 0 (shift 31).
+   * - ``low_gain``
+     - The workload's closed loop for 16,000 samples, with channels 1 to 3
+       at Costas shifts of 14 and frames of two words, so that the low
+       bits of the Costas loop filters are used
    * - ``switch``
      - One constant sample and the 8,000 words that it produces
    * - ``longframe``
@@ -226,6 +230,20 @@ run times are the processor seconds of the RTL runs under ``signoff``.
        100 must be seen. Run after ``rate``.
      -
      -
+   * - ``low_gain``
+     - Words, frames and final registers against the model, run after
+       ``scan_clock``
+     -
+     -
+   * - ``lockstep``
+     - The four channels programmed alike and restarted together, then 40
+       core resets in mid-traffic, every second one in the last 3 ns of a
+       clk_host cycle. While each is held, COSTAS_FREQ and BITSYNC_FREQ
+       must read the same in every channel, and at every eighth reset
+       STATUS and the frame and sync counters too. Run after
+       ``west_follow`` (section 7).
+     -
+     -
    * - ``meet``
      - Reset values, writable bits and unmapped addresses. A write that
        meets an apply is held until the apply is taken, two applies back to
@@ -269,12 +287,13 @@ is the case at zero delay. A change of ``dc_source`` on an edge of the new
 source is itself the first pulse. The width of the pulses within a guard is
 left to the clock switch test.
 
-Sign-off takes twelve runs at most, so ``west_follow`` runs in one simulation
-after ``switch``, ``rate`` and ``scan_clock`` after ``narrowloop``, and
-``apply_after_reset``, ``disable_midframe`` and ``length_change`` after
-``meet``, each from both resets and with its own seed. Under sign-off the simulation of ``switch`` and ``west_follow`` took
-0.2 s, that of ``meet`` and the three runs after it 1.6 s, and the twelve
-simulations 24.5 s together.
+Sign-off takes twelve runs at most, so ``west_follow`` and ``lockstep`` run
+in one simulation after ``switch``, ``rate``, ``scan_clock`` and
+``low_gain`` after ``narrowloop``, and ``apply_after_reset``,
+``disable_midframe`` and ``length_change`` after ``meet``, each from both
+resets and with its own seed. Under sign-off the twelve simulations took
+40.6 s of CPU together, just over the 40 s above which sign-off notes that
+gatesim and mutants slow down.
 
 Before these runs were added, the twelve runs took about 25 s together and
 reached 100% of the RTL's lines and 99.8% of its branches at both levels.
