@@ -93,6 +93,11 @@ CHANNEL_ECO_SRAM_IN_SLEW  ?= 0.45
 # beside its driver on the ECO's new global routes: two hold cells drove
 # about 490 um each and read up to 0.34 pF against 0.3 in run r24
 CHANNEL_ECO_WEAK_SPAN     ?= 350
+# distance in um from its leaf driver over which a register's clock pin gets
+# a buf_8 of its own in the channel's ECO: u_memory.write_data[16] hung 655 um
+# from its leaf buffer and read 195.95 ps of clock slew at typical against
+# 150 in run r24; at 250 um twelve sinks qualify
+CHANNEL_ECO_CLOCK_REACH   ?= 250
 # the same margin at the top, whose spine nets to four channels read up to
 # 361 fF against 300 at sign-off in run r21 after passing the ECO's repair
 # with 20%; and the setup margin of the top ECO's repair on extracted wires,

@@ -25,6 +25,9 @@ set eco_setup          [expr {[info exists ::env(ECO_SETUP)] ? $::env(ECO_SETUP)
 set eco_setup_margin   [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
 # and the span in um over which an SRAM output gets a buffer at its pin (0: none)
 set eco_sram_out_span  [expr {[info exists ::env(ECO_SRAM_OUT_HPWL)] ? $::env(ECO_SRAM_OUT_HPWL) : 0}]
+# and the distance in um from its leaf driver over which a clock sink gets a
+# buffer of its own (0: none)
+set eco_clock_reach    [expr {[info exists ::env(ECO_CLOCK_REACH)] ? $::env(ECO_CLOCK_REACH) : 0}]
 # and the span in um over which a drive-1 cell's net gets a buffer (0: none)
 set eco_weak_span      [expr {[info exists ::env(ECO_WEAK_SPAN)] ? $::env(ECO_WEAK_SPAN) : 0}]
 # and the slew in ns over which an SRAM input counts as a violator (0: its limit)
@@ -59,6 +62,54 @@ if {[llength $eco_clock_targets]} {
   }
   close $report
   puts [read [open $reports/eco_${mode}_clocks.txt]]
+}
+
+# The tree builder can hang a lone register on a leaf buffer far from the
+# rest: clkbuf_3_6_0__13717_ drove u_memory.write_data[16] 655 um away, and
+# its clock pin read 195.95 ps of slew at typical against 150 in sign-off
+# of run r24. Sinks of a leaf net that lie over ECO_CLOCK_REACH um from its
+# driver get a buf_8 of their own at their centre.
+if {$eco_clock_reach > 0} {
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set index 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$driver getAvgXY] found dx dy
+    set far {}
+    set leaf_net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+        set leaf_net 0
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {(abs($x - $dx) + abs($y - $dy)) / 1000.0 > $eco_clock_reach} {
+        lappend far [list $x $y $iterm]
+      }
+    }
+    if {!$leaf_net || ![llength $far]} continue
+    set x [expr {round([tcl::mathop::+ {*}[lmap item $far {lindex $item 0}]] / double([llength $far]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap item $far {lindex $item 1}]] / double([llength $far]))}]
+    set buffer [odb::dbInst_create $block $master eco_clock_reach_$index]
+    set leaf [odb::dbNet_create $block eco_clock_reach_net_$index]
+    $leaf setSigType CLOCK
+    foreach item $far {
+      set iterm [lindex $item 2]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "eco $mode: %s, %d sinks over $eco_clock_reach um behind %s" [$net getName] [llength $far] \
+      [$buffer getName]]
+    incr index
+  }
+  puts "eco $mode: $index clock buffers beside sinks over $eco_clock_reach um from their leaf driver"
 }
 
 # ----------------------------------------------------------------------------

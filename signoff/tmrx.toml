@@ -118,9 +118,8 @@ reason = "raw host reset into its synchronizers on clk_host and, as seen by the 
 # ----------------------------------------------------------------------------
 # decks
 # ----------------------------------------------------------------------------
-# The extra rules are left out at the top, as a release leaves them out over
-# 10,000 cells. Their longest deck took 1 h 42 min on one channel in run r22,
-# and the top's flat layout holds four channels, so it would outlast a run.
-# Each channel's own run checks them on the channel's GDS.
+# The extra rules are left out, as a release leaves them out over 10,000
+# cells. Their longest deck took 1 h 42 min on one channel in run r22, and
+# the top's flat layout holds four channels, so it would outlast a run.
 [decks]
 extra_rules = false

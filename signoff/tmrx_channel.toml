@@ -127,3 +127,12 @@ from   = ["rst_host_n"]
 to     = ["u_host_reset.stage_1", "u_host_reset.stage_2", "u_host_reset_core.stage_1", "u_host_reset_core.stage_2"]
 modes  = ["wideband", "narrowband"]
 reason = "raw host reset into its synchronizers on clk_host and, as the handover reset, on clk_core"
+
+# ----------------------------------------------------------------------------
+# decks
+# ----------------------------------------------------------------------------
+# The extra rules are left out, as a release leaves them out over 10,000
+# cells. They passed on the channel of run r22, where their longest deck
+# took 1 h 42 min, most of a sign-off run.
+[decks]
+extra_rules = false
