@@ -37,3 +37,8 @@ r20_channel_electrical,tmrx_channel,gds,60c467d,0.645,,0.035,0,0,386108,21773
 r20_channel_electrical,tmrx_channel,signoff,60c467d,0.764,,0.013,,,,
 r21_top_spine_taps,tmrx,gds,179eda0,-0.113,,0.063,0,0,,
 r21_top_spine_taps,tmrx,signoff,179eda0,-0.313,,-0.033,,,,
+r24_levels_rebuilt,tmrx_channel,gds,fcb8bb3,0.711,,0.051,0,0,388646,21941
+r24_levels_rebuilt,tmrx,gds,fcb8bb3,0.126,,0.024,0,0,337602,25539
+r25_levels_signed_off,tmrx_channel,gds,7b60dab,0.382,,0.010,0,0,389153,21965
+r25_levels_signed_off,tmrx_channel,signoff,7b60dab,0.618,,0.026,,,,
+r25_levels_signed_off,tmrx,gds,7b60dab,0.139,,0.110,0,0,336491,25444
