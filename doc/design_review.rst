@@ -119,8 +119,7 @@ of each.
 
 The state of each finding's covering tests is given below, from the
 testbench and the project's own tests on RTL and on the final netlists of
-both levels, the channel's first full sign-off (run r14) and the top's
-routed layout and sign-off (run r16).
+both levels, and from the sign-off of both levels in run r25.
 
 .. list-table::
    :header-rows: 1
@@ -130,27 +129,29 @@ routed layout and sign-off (run r16).
    * - DR-1
      - Covered by the scan shift simulation, which flushes all ten chains
        on the final netlists and fails with the clk_wb scan mux held on
-       clk_wb. The top's scan_shift sign-off times shift but misses hold
-       on crossings that become one clock there (-1.346 ns).
+       clk_wb, and by the scan_shift sign-off of both levels, which passes
+       setup, hold and port skew at every corner.
    * - DR-2
      - Covered on RTL and on the final top netlist (shortest phase
-       3.7035 ns, longest switch 4.937 clk_nb cycles, 600 writes and 3
-       seeds).
+       3.7035 ns, longest switch 4.942 clk_nb cycles, 600 writes and 3
+       seeds, with random host resets).
    * - DR-3, DR-4, DR-5
-     - Covered. The bench runs pass on RTL, and on the channel's netlist
-       in its sign-off (gatesim).
+     - Covered. The bench runs pass on RTL, and on both levels' netlists
+       in their sign-off (gatesim).
    * - DR-6, DR-10
-     - Open. The top met setup at placement within 0.041 ns and misses it
-       by 0.621 ns in sign-off, with the worst paths in the lock detector
-       and the CORDIC.
+     - Covered. The top meets setup in sign-off at every corner
+       (+0.238 ns), with the lock detector's prefix adders mapped on their
+       own and its window length decoded a cycle ahead.
    * - DR-7
-     - Open. Flat timing puts the west-port mean at 4.506 ns (wideband)
-       and 4.472 ns (narrowband), within 0.2 ns of 4.5 ns, but insertion
-       reaches 5.169 ns and skew 0.921 ns, from the channel's own spread.
+     - Covered by flat timing of both levels' final netlists. At slow,
+       clk_core insertion reaches 4.657 ns (wideband) and 4.641 ns
+       (narrowband), skew is 0.545 ns and the west-port mean 4.522 ns and
+       4.505 ns, inside 5.1 ns, 0.7 ns and 4.5 ns within 0.2 ns.
    * - DR-8
      - Covered at zero delay by the clock switch test. The SDF run at the
-       slow corner reads a shortest low phase of 3.5455 ns, as the finding
-       expects; the pulse-width slack is judged by sign-off.
+       slow corner reads clk_wb low phases of 3.5125 ns at clk_core, as
+       the finding expects, since the path from the gate falls 0.19 ns
+       slower than it rises. Pulse widths at the registers pass sign-off.
    * - DR-9, DR-11, DR-12
      - Covered. The bench runs pass on RTL.
 

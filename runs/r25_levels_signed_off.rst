@@ -95,3 +95,20 @@ in the OR gate and the two scan muxes, so every clk_wb low phase is that
 much shorter than the source's 3.7035 ns. The zero-delay bound does not
 apply to that run, and the pulse width at the registers is judged by
 sign-off.
+
+Flat timing of both levels' final netlists and SPEF (``make flat-timing``)::
+
+    mode        corner  sinks   min    mean   max    skew   west   setup  hold
+    wideband    slow    11493  4.112  4.414  4.657  0.545  4.522  0.324  0.201
+    wideband    fast    11493  1.791  1.957  2.092  0.301  2.009  1.495  0.006
+    narrowband  slow    11493  4.095  4.398  4.641  0.545  4.505  3.040  0.201
+    narrowband  fast    11493  1.785  1.951  2.086  0.301  2.003  3.363  0.006
+    scan_shift  slow    14038  1.867  4.927  5.223  3.356  5.087 10.997  0.062
+    scan_shift  fast    14038  0.805  2.193  2.333  1.528  2.250 15.581 -0.144
+
+Insertion, skew and the west-port mean pass in both functional modes. In
+scan_shift at fast the hold miss lies on functional D pins of scan flops
+(``u_channel_0/u_dsp.u_bitsync.symbol_word[24]`` to ``phase[22]`` first),
+which shift never loads. Over the pins that shift loads, with the D pins
+of the 14,003 flops whose SCE is held at 1 left out, hold is +0.006 ns at
+fast and +0.201 ns at slow.

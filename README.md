@@ -30,78 +30,72 @@ window compare).
 
 ## Targets and results
 
-The table gives the specification's targets against the figures of the
-latest layouts: the channel of run r22 and the top of run r23, built on it
-from an empty build folder (`runs/r22_levels_release.rst`,
-`runs/r23_top_last_repair.rst`). The RTL is that of 129f50c; the channel's
-flow is that of d6cc19e and the top's that of d86b934. Each figure names
-the run that made it.
+Both levels are signed off: `signoff run` gives SIGNOFF PASS on
+`tmrx_channel` and on `tmrx`, in wideband, narrowband and scan_shift, on
+the layouts of run r25 (`runs/r25_levels_signed_off.rst`). Their flow is
+that of commit 7b60dab and their RTL that of 129f50c. The table gives the
+specification's targets against the figures of that run.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 sample per core cycle | 1 (sign-off figure `bench_samples_per_cycle`) | r22 |
-| Carrier loop latency | at most 13 cycles | 12 (`bench_loop_latency_cycles`) | r22 |
-| Channel utilization | 52% | 52.74% (cells 387,795 um2 and SRAMs 385,067 um2 over the core) | r22, layout-targets |
+| Sign-off, all three modes, both levels | SIGNOFF PASS | SIGNOFF PASS on both (28 checks on the channel, 30 on the top, the level check included) | r25 |
+| Throughput | 1 sample per core cycle | 1 (sign-off figure `bench_samples_per_cycle`) | r25 |
+| Carrier loop latency | at most 13 cycles | 12 (`bench_loop_latency_cycles`) | r25 |
+| Channel timing, sign-off | met in every mode and corner | setup +0.618 ns, hold +0.026 ns | r25 |
+| Top timing, sign-off | met in every mode and corner | setup +0.238 ns, hold +0.094 ns | r25 |
+| Electrical, clocks, DRC, LVS, antennas, routing | clean at both levels | pass at both levels (DRC on the kit's main rules, see below) | r25 |
+| Channel utilization | 52% | 52.83% (cells 389,153 um2 and SRAMs 385,067 um2 over the core) | r25, layout-targets |
 | Channel outline, die | fixed at RTL freeze | channel 1,452.00 x 1,009.26 um (1,465,446 um2); die 2,984.16 x 2,298.52 um (6,859,151 um2), 1.30:1 | r13 on |
-| Routing channels between partitions | at most 40 um | 39.84 um, both column gaps | r23, layout-targets |
-| Channel timing, sign-off | met in every mode | setup +0.663 ns, hold +0.070 ns, all three modes | r22 |
-| Channel DRC, LVS, IR drop, antennas | clean | pass | r22 |
-| Channel electrical | within limits | one SRAM output 68.05 fF against 64 | r22 |
-| clk_core inside the channel | 2.0 to 2.4 ns, skew 0.3 ns | 2.171 to 2.743 ns, mean 2.341 ns, skew 0.572 ns at slow (flow, nominal wires) | r22 |
-| clk_core insertion, block | at most 5.1 ns | 4.897 ns wideband, 4.879 ns narrowband (flat timing) | r23 |
-| clk_core skew, block | at most 0.7 ns | 0.588 ns in both modes (flat timing) | r23 |
-| West-port mean arrival | 4.5 ns within 0.2 ns | 4.620 ns wideband, 4.601 ns narrowband (flat timing) | r23 |
-| Top timing, sign-off | met in every mode and corner | met: setup and hold in wideband, narrowband and scan_shift at every corner | r23 |
-| Top electrical, clocks | within limits | clocks pass (clock-pin slew, port skew in every mode); 9 pins over slew (2.659 ns against 2.507) and 3 over capacitance (314.8 fF against 300) | r23 |
-| Top DRC, LVS, routing, antennas | clean | routing and antennas pass; LVS open inside the channel; DRC not finished at hand-in | r23 |
-| Static IR drop | at most 1% at the top, 3% summed | top 0.11% (VDD) and 0.14% (VSS), channel 0.05% and 0.06%, from the sign-off logs | r23, r22 |
-| Clock switch pulse width | no clk_core pulse under 3.7 ns | 3.7035 ns on the final top netlist (3 seeds, 600 writes each) | r23 |
-| Clock switch time | within 6 clk_nb cycles | at most 4.942 clk_nb cycles (zero delay) | r23 |
-| Scan chains | ten chains flushed at clk_scan | 10 of 10 on the final netlists | r23 |
-| Four-state after reset | no unknown control output | 320 checks passed on the final netlist | r23 |
-| Sign-off, all three modes, both levels | SIGNOFF PASS | not reached (see below) | |
+| Routing channels between partitions | at most 40 um | 39.84 um, both column gaps | r25, layout-targets |
+| Static IR drop | at most 1% at the top, 3% summed | top 0.112% (VDD) and 0.128% (VSS), channel 0.046% and 0.061%, summed 0.157% and 0.189% | r25, layout-targets |
+| Power | | channel 17.049 mW, top with four channels 99.279 mW (sign-off estimate) | r25 |
+| clk_core insertion, block | at most 5.1 ns | 4.657 ns wideband, 4.641 ns narrowband | r25, flat timing |
+| clk_core skew, block | at most 0.7 ns | 0.545 ns in both modes | r25, flat timing |
+| West-port mean arrival | 4.5 ns within 0.2 ns | 4.522 ns wideband, 4.505 ns narrowband | r25, flat timing |
+| clk_core inside the channel | 2.0 to 2.4 ns, skew 0.3 ns | 2.216 to 2.714 ns, mean 2.463 ns, skew 0.498 ns at slow (flow, scaled wires) | r25 |
+| Clock switch pulse width | no clk_core pulse under 3.7 ns | 3.7035 ns on the final top netlist (3 seeds, 600 writes each) | r25 |
+| Clock switch time | within 6 clk_nb cycles | at most 4.942 clk_nb cycles (zero delay) | r25 |
+| Scan chains | ten chains flushed at clk_scan | 10 of 10 on the final netlists | r25 |
+| Four-state after reset | no unknown control output | 320 checks passed on the final netlist | r25 |
 
 ## Closed and open
 
-Not signed off: neither level has given SIGNOFF PASS.
-
-The channel of r22 passes every sign-off check but one in all three
-modes: timing, clocks (clock-pin slew included), DRC, LVS, antennas,
-routing, IR drop, power, gate-level simulation, bench, coverage and
-mutants. One SRAM output (`u_memory.g_sram[3].u_sram/B_DOUT[21]`) reads
-68.05 fF against its limit of 64 at slow: its net runs 400 um to its one
-load. A buffer at the pin needs the channel routed whole again, since its
-router cannot read back its own off-grid jogs at the SRAM pins, and that
-run and the sign-off after it did not fit this release.
-
-The top of r23 meets setup and hold in every mode and corner, and passes
-routing, antennas, crossings, equivalence and structure. It misses the
-electrical limits at 12 pins: the loads of one inv_1 on the inverted
-`scan_mode` (9 pins, 2.659 ns of slew against 2.507) and three spine
-repeaters (314.8 fF against 300). Its LVS inside the channel and its level
-check stay open until the channel signs off.
-Gate-level simulation, IR drop, power, clocks, coverage and mutants pass
-at the top too. Its DRC was still running when this release was made,
-so no routed top has a finished DRC yet.
-
-The project's flat timing passes the plan's clk_core bounds in both
-functional modes (insertion 4.897 ns, skew 0.588 ns, west-port mean
-4.620 ns). In scan_shift at fast it reads hold -0.087 ns inside channels 1
-and 3, on a clk_core to clk_host path that neither level's sign-off times.
-The channel's own clk_core spread (0.572 ns at slow) misses the plan's
-0.3 ns, though the block's 0.7 ns is met.
-
-Every miss stands in `signoff/pending` with its figure. The testbench
-leaves four control mutants of the top alive with no test yet, and four
-of the channel that no port can see (`doc/verification.rst`, section 7).
-
-Closed: the specification and review table, bit-exact reference models of
-both levels, the frozen RTL, the self-checking testbench (twelve runs,
-with line and branch coverage over 90% at each level), the mutant bars of
-both levels, the constraints of both levels in three modes, the project's
+Closed: sign-off of both levels in all three modes (SIGNOFF PASS), the
+layout targets (utilization, routing channels, IR drop), the
+specification and review table, bit-exact reference models of both
+levels, the frozen RTL, the self-checking testbench (twelve runs, with
+line and branch coverage over 90% at each level), the mutant bars of both
+levels, the constraints of both levels in three modes, and the project's
 own scripts (scan shift, flat timing, four-state, clock switch with its
 SDF run, channel utilization, routing-channel widths and the IR sum of
-both levels), and both levels routed to GDS with the channel's views.
+both levels).
+
+Left out, and open:
+
+- DRC runs the kit's main rules at both levels. The extra rules are left
+  out, as a release leaves them out above 10,000 cells, because their
+  longest deck alone took 1 h 42 min on one channel. They passed on the
+  channel of run r22 and have not been run on r25's layouts.
+- The channel's own clk_core spread (0.498 ns at slow) misses the plan's
+  0.3 ns and its mean (2.463 ns) lies over the plan's band of 2.0 to
+  2.4 ns. The block's bounds of 5.1 ns and 0.7 ns are met. This stands in
+  `signoff/pending` as a project row.
+- Flat timing of both levels reads hold -0.144 ns in scan_shift at fast
+  on functional D pins of scan flops, which shift never loads, and
+  +0.006 ns over the pins that it loads. A capture mode, which the
+  specification does not define, would need those paths timed. Flat hold
+  in wideband and narrowband at fast is +0.006 ns.
+- The clock switch test's SDF run at slow, which is for information,
+  passes its 305 checks but counts clk_wb low phases of 3.5125 ns at
+  clk_core, 0.19 ns under the source's, since the path from the gate
+  falls slower than it rises. The 3.7 ns bound is that of the zero-delay
+  run, and the pulse width at the registers is judged by sign-off.
+- Mutant 105 of the top's control draw (`state_wb` without reset) survives
+  and is argued equivalent; the `lockstep` run catches a status-snapshot
+  fault in one channel, not one common to all four
+  (`doc/verification.rst`, section 7).
+- The bench's twelve simulations take 40.6 s of CPU under sign-off, over
+  the 40 s above which it notes that gatesim and mutants slow down.
 
 The block is about 26% over its planned cell count, mainly in the CORDIC,
 the loop gain multiplies and the CIC integrators.
