@@ -356,7 +356,7 @@ ci:
 	$(MAKE) BUILD=$(CI_BUILD) CHANNEL_VIEW_STAGE=placed check early
 	signoff run signoff/tmrx_channel.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci-channel
 	signoff run signoff/tmrx.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci-top
-	$(MAKE) switch-test four-state
+	$(MAKE) switch-test four-state antenna-strict-test
 
 # ----------------------------------------------------------------------------
 # the project's own tests on RTL, and the whole sign-off
@@ -435,9 +435,31 @@ layout-targets:
 	cat $(OUT)/*.rows | awk -F'\t' '$$4 != "PASS" {missed = 1} END {exit missed}' || status=1; \
 	exit $$status
 
+# Antennas by process step on the top's GDS, channels included
+# (flow/antenna_strict.py), and the same check on two small layouts of its
+# own: one that it must fail and one that it must pass.
+.PHONY: antenna-strict antenna-strict-test
+antenna-strict: OUT = $(BUILD)/antenna_strict
+antenna-strict:
+	python3 $(FLOW_DIR)/antenna_strict.py --gds $(TOP)/final.gds --top tmrx --out $(OUT) --threads 8
+
+antenna-strict-test: OUT = $(BUILD)/antenna_strict_test
+antenna-strict-test:
+	rm -rf $(OUT); mkdir -p $(OUT)
+	klayout -b -r tests/cases/antenna_cases.py -rd cells=$(CELL_GDS) -rd out=$(abspath $(OUT)) >$(OUT)/cases.log 2>&1 \
+	  || { cat $(OUT)/cases.log; exit 1; }
+	if python3 $(FLOW_DIR)/antenna_strict.py --gds $(OUT)/antenna_bad.gds --top antenna_bad --out $(OUT)/bad --threads 2; then \
+	  echo "antenna-strict-test: the check passed antenna_bad"; exit 1; fi
+	grep -q 'Ant.b_Metal2' $(OUT)/bad/antenna_strict.rows \
+	  || { echo "antenna-strict-test: antenna_bad failed without its Metal2 marker"; exit 1; }
+	python3 $(FLOW_DIR)/antenna_strict.py --gds $(OUT)/antenna_good.gds --top antenna_good --out $(OUT)/good --threads 2 \
+	  || { echo "antenna-strict-test: the check failed antenna_good"; exit 1; }
+	@echo "antenna-strict-test: antenna_bad failed on Metal2 and antenna_good passed"
+
 signoff: channel top
 	signoff run signoff/tmrx_channel.toml -D dir=$(CHANNEL) --record --out $(BUILD)/signoff/tmrx_channel
 	signoff run signoff/tmrx.toml -D top=$(TOP) -D channel=$(CHANNEL) --record --out $(BUILD)/signoff/tmrx
-	$(MAKE) switch-test four-state switch-test-netlist four-state-netlist switch-test-sdf scan-shift layout-targets flat-timing
+	$(MAKE) switch-test four-state switch-test-netlist four-state-netlist switch-test-sdf scan-shift layout-targets flat-timing \
+	  antenna-strict-test antenna-strict
 
 FORCE:
