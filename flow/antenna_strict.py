@@ -93,6 +93,9 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=7200)
     arguments = parser.parse_args()
+    # KLayout takes a relative report path from the layout's folder
+    arguments.gds = arguments.gds.resolve()
+    arguments.out = arguments.out.resolve()
     out = arguments.out
     out.mkdir(parents=True, exist_ok=True)
     rows = out / f"{arguments.name}.rows"
