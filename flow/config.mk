@@ -98,6 +98,12 @@ CHANNEL_ECO_WEAK_SPAN     ?= 350
 # from its leaf buffer and read 195.95 ps of clock slew at typical against
 # 150 in run r24; at 250 um twelve sinks qualify
 CHANNEL_ECO_CLOCK_REACH   ?= 250
+# distance in um from its driver over which an SRAM input of the channel gets
+# an antenna diode beside its pin in the ECO: B_ADDR[3] of SRAMs 2 and 3,
+# driven from 560 and 660 um away over the SRAM column, broke the antenna
+# rule by process step on Metal2 and Metal3 in run r26; at 300 um 102 of
+# the 208 SRAM inputs that logic drives qualify
+CHANNEL_ECO_SRAM_DIODE_REACH ?= 300
 # the same margin at the top, whose spine nets to four channels read up to
 # 361 fF against 300 at sign-off in run r21 after passing the ECO's repair
 # with 20%; and the setup margin of the top ECO's repair on extracted wires,

@@ -32,6 +32,9 @@ set eco_clock_reach    [expr {[info exists ::env(ECO_CLOCK_REACH)] ? $::env(ECO_
 set eco_weak_span      [expr {[info exists ::env(ECO_WEAK_SPAN)] ? $::env(ECO_WEAK_SPAN) : 0}]
 # and the slew in ns over which an SRAM input counts as a violator (0: its limit)
 set eco_sram_in_slew   [expr {[info exists ::env(ECO_SRAM_IN_SLEW)] ? $::env(ECO_SRAM_IN_SLEW) : 0}]
+# and the distance in um from its driver over which an SRAM input gets an
+# antenna diode beside its pin (0: none)
+set eco_sram_diode_reach [expr {[info exists ::env(ECO_SRAM_DIODE_REACH)] ? $::env(ECO_SRAM_DIODE_REACH) : 0}]
 
 # Repair works on extracted wires. Placement estimates miss the detours
 # round the SRAM column, which left slew and capacitance over the SRAMs'
@@ -258,51 +261,112 @@ proc guard_fanout {tag limit} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "OUTPUT"} { incr count }
     }
-    if {$count <= $limit} continue
-
-    # k loads behind one buffer take k - 1 from the count
-    set k [expr {$count - $limit + 1}]
-    if {$k > [llength $loads] || $k > $limit} {
-      puts $report [format "%-48s %4d loads, left as it is" [$net getName] $count]
-      continue
-    }
-    set best {}
-    set best_span -1
-    foreach seed $loads {
-      lassign $seed sx sy
-      set near [lsort -integer -index 3 [lmap item $loads {
-        list {*}$item [expr {abs([lindex $item 0] - $sx) + abs([lindex $item 1] - $sy)}]
-      }]]
-      set group [lrange $near 0 [expr {$k - 1}]]
-      set xs [lmap item $group {lindex $item 0}]
-      set ys [lmap item $group {lindex $item 1}]
-      set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-      if {$best_span < 0 || $span < $best_span} {
-        set best $group
-        set best_span $span
+    # k loads behind one buffer take k - 1 from the count; a net that needs
+    # more than one buffer gets them one group at a time (run r26's channel
+    # ECO left 20 diodes of an antenna round on one net of 8 gates)
+    while {$count > $limit} {
+      set k [expr {min($count - $limit + 1, $limit)}]
+      if {$k > [llength $loads]} {
+        puts $report [format "%-48s %4d loads, left as it is" [$net getName] $count]
+        break
       }
+      set best {}
+      set best_span -1
+      foreach seed $loads {
+        lassign $seed sx sy
+        set near [lsort -integer -index 3 [lmap item $loads {
+          list {*}$item [expr {abs([lindex $item 0] - $sx) + abs([lindex $item 1] - $sy)}]
+        }]]
+        set group [lrange $near 0 [expr {$k - 1}]]
+        set xs [lmap item $group {lindex $item 0}]
+        set ys [lmap item $group {lindex $item 1}]
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$best_span < 0 || $span < $best_span} {
+          set best $group
+          set best_span $span
+        }
+      }
+      set x [expr {round([tcl::mathop::+ {*}[lmap item $best {lindex $item 0}]] / double($k))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap item $best {lindex $item 1}]] / double($k))}]
+      set buffer [odb::dbInst_create $block $master eco_${tag}_fanout_$added]
+      set split [odb::dbNet_create $block eco_${tag}_fanout_net_$added]
+      $split setSigType SIGNAL
+      set moved {}
+      foreach item $best {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $split
+        lappend moved $iterm
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $split
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      puts $report [format "%-48s %4d loads, %d behind %s" [$net getName] $count $k [$buffer getName]]
+      set loads [lmap item $loads {expr {[lindex $item 2] in $moved ? [continue] : $item}}]
+      lappend loads [list $x $y [$buffer findITerm A]]
+      set count [expr {$count - $k + 1}]
+      incr added
     }
-    set x [expr {round([tcl::mathop::+ {*}[lmap item $best {lindex $item 0}]] / double($k))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap item $best {lindex $item 1}]] / double($k))}]
-    set buffer [odb::dbInst_create $block $master eco_${tag}_fanout_$added]
-    set split [odb::dbNet_create $block eco_${tag}_fanout_net_$added]
-    $split setSigType SIGNAL
-    foreach item $best {
-      set iterm [lindex $item 2]
-      $iterm disconnect
-      $iterm connect $split
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $split
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts $report [format "%-48s %4d loads, %d behind %s" [$net getName] $count $k [$buffer getName]]
-    incr added
   }
   close $report
   puts "eco $tag: $added buffers for nets over fanout $limit"
   return $added
+}
+
+# A net that reaches an SRAM input from far off is routed over the SRAM
+# column on Metal5, so its driver joins the SRAM's side of the net only when
+# Metal5 is etched. Until then that side holds the SRAM's own input metal
+# (up to 13.1 um2 of Metal2 and 3.9 um2 of Metal3 a pin, by its LEF), the
+# wires in the pin channel and the gates there. The router's antenna check
+# takes the SRAM's gate area as joined on every layer and leaves its inner
+# metal out, so it passed B_ADDR[3] of SRAMs 2 and 3 with place4334 (buf_2)
+# beside them at a cumulative ratio of 33.8 below Metal5, while the antenna
+# check by process step (flow/antenna_strict.py) read over 200 on Metal2 and
+# Metal3 in the GDS of run r26 (its driver, a buf_8, stood 560 and 660 um
+# away). Each SRAM whose input net's driver lies over the given distance
+# from the pins gets an sg13g2_antennanp beside those pins, in the pin
+# channel, one for each net and SRAM; the clock pins have buffers beside
+# them already.
+proc diode_sram_inputs {tag reach_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set places {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {A_CLK B_CLK}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} continue
+      lassign [$driver getAvgXY] found dx dy
+      if {!$found} { lassign [[$driver getInst] getLocation] dx dy }
+      if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) <= $reach_um} continue
+      # into the pin channel, off the edge that holds the pins
+      set side [expr {abs($y - [$box yMin]) < abs($y - [$box yMax]) ? -1 : 1}]
+      dict lappend places [list [$net getName] [$inst getName]] [list $x [expr {$y + $side * 6 * $dbu}]]
+    }
+  }
+  set index 0
+  dict for {key points} $places {
+    set net [$block findNet [lindex $key 0]]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set diode [odb::dbInst_create $block $master eco_sram_diode_${tag}_$index]
+    $diode setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr index
+  }
+  puts "eco $tag: $index diodes beside SRAM inputs driven from over $reach_um um"
+  return $index
 }
 
 # Only new and resized cells move in legalization.
@@ -451,6 +515,9 @@ if {$eco_grt_repair} {
     }
     puts "eco $mode: $index buffers behind drive-1 cells of nets over $eco_weak_span um"
   }
+  if {$eco_sram_diode_reach > 0} {
+    diode_sram_inputs $mode $eco_sram_diode_reach
+  }
   legalize_changed $cells
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
   estimate_parasitics -global_routing
@@ -486,7 +553,10 @@ if {$congested && $antennas > 0} {
 }
 for {set round 1} {!$congested && $round <= $eco_antenna_rounds && $antennas > 0} {incr round} {
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin $eco_antenna_margin
+  # one iteration, since the detailed routes do not change until routed
+  # again (GRT-0121): three put 20 diodes on one net of 8 gates in the
+  # channel's ECO of run r26
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $eco_antenna_margin
   global_route -start_incremental
   guard_fanout ${mode}_antenna$round 8
   detailed_placement
