@@ -57,6 +57,44 @@ foreach net [$block getNets] {
 close $report
 puts "eco_final: $upsized drivers of long nets upsized"
 
+# A scan lockup latch comes in one drive only (sg13g2_dllrq_1), and the
+# repair left one driving a wire buffer 1,099 um away: sign-off of the top
+# after run r26 read 313.2 fF on scan_lockup_23200/Q against 300, once the
+# whole route had been laid again. A lockup latch whose net spans over
+# 650 um, the span at which a drive-1 buffer is upsized above, gets a buf_4
+# beside it. The latch holds its data for half a clk_scan cycle, so the
+# buffer's delay costs shift paths nothing that sign-off does not check.
+set master [$db findMaster sg13g2_buf_4]
+set report [open $reports/eco_final_lockups.txt w]
+set buffered 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_dllrq_1"} continue
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL"} continue
+  set box [$net getTermBBox]
+  set span [expr {([$box dx] + [$box dy]) / 1000.0}]
+  if {$span <= 650.0} continue
+  lassign [[$inst findITerm Q] getAvgXY] found x y
+  if {!$found} { lassign [$inst getLocation] x y }
+  set buffer [odb::dbInst_create $block $master eco_final_lockup_$buffered]
+  set long [odb::dbNet_create $block eco_final_lockup_net_$buffered]
+  $long setSigType SIGNAL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $long
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $long
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts $report [format "%-32s %8.1f um  -> %s" [$inst getName] $span [$buffer getName]]
+  incr buffered
+}
+close $report
+puts "eco_final: $buffered lockup latches of long nets buffered"
+
 repair_design -slew_margin 10 -cap_margin 10
 if {[info exists ::env(ECO_FINAL_HOLD_MARGIN)]} {
   repair_timing -hold -hold_margin $::env(ECO_FINAL_HOLD_MARGIN) -max_buffer_percent 5
