@@ -137,17 +137,41 @@ global_connect
 
 set marker_report $reports/eco_final_drc.rpt
 detailed_route -output_drc $marker_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-set antennas [check_antennas -report_file $reports/eco_final_antennas.txt]
+# The rounds hold the detailed routes to 90% of the kit's antenna ratios.
+# The antenna check by process step (flow/antenna_strict.py) reads the
+# kit's deck on the GDS and failed run r27's first top on the input of
+# place6528 (buf_1) from Metal4 up, where the router's check read a
+# cumulative ratio of 199.51 against 200. repair_antennas takes no margin
+# on detailed routes, so the layers' ratios are lowered in the session for
+# the rounds and set back before the database is written; on that top, 90%
+# took that one net and no other.
+proc scale_antenna_ratios {factor} {
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {![$layer hasDefaultAntennaRule]} continue
+    set rule [$layer getDefaultAntennaRule]
+    if {![info exists ::antenna_ratios([$layer getName])]} {
+      set ::antenna_ratios([$layer getName]) [list [$rule getCAR] [$rule getPAR]]
+    }
+    lassign $::antenna_ratios([$layer getName]) car par
+    $rule setCAR [expr {$car * $factor}]
+    $rule setPAR [expr {$par * $factor}]
+  }
+}
+scale_antenna_ratios 0.9
+set antennas [check_antennas -report_file $reports/eco_final_antennas_margin.txt]
 for {set round 1} {$round <= 2 && $antennas > 0} {incr round} {
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 0
   detailed_placement
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   set marker_report $reports/eco_final_drc_antenna$round.rpt
   detailed_route -output_drc $marker_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-  set antennas [check_antennas -report_file $reports/eco_final_antennas.txt]
+  set antennas [check_antennas -report_file $reports/eco_final_antennas_margin.txt]
 }
+set margin_antennas $antennas
+scale_antenna_ratios 1.0
+set antennas [check_antennas -report_file $reports/eco_final_antennas.txt]
 check_placement -verbose
 
 set markers 0
@@ -158,6 +182,7 @@ set report [open $reports/eco_final.txt w]
 puts $report [format "%-28s %8d" cells_added $added]
 puts $report [format "%-28s %8d" router_violations $markers]
 puts $report [format "%-28s %8d" antenna_nets $antennas]
+puts $report [format "%-28s %8d" antenna_nets_at_90_percent $margin_antennas]
 close $report
 puts [read [open $reports/eco_final.txt]]
 
