@@ -42,3 +42,11 @@ r24_levels_rebuilt,tmrx,gds,fcb8bb3,0.126,,0.024,0,0,337602,25539
 r25_levels_signed_off,tmrx_channel,gds,7b60dab,0.382,,0.010,0,0,389153,21965
 r25_levels_signed_off,tmrx_channel,signoff,7b60dab,0.618,,0.026,,,,
 r25_levels_signed_off,tmrx,gds,7b60dab,0.139,,0.110,0,0,336491,25444
+r26_release_from_clean,tmrx_channel,gds,756a5dd,0.382,,0.010,0,0,389153,21965
+r26_release_from_clean,tmrx_channel,signoff,756a5dd,0.618,,0.026,,,,
+r26_release_from_clean,tmrx,gds,756a5dd,0.136,,0.108,0,0,336716,25462
+r26_release_from_clean,tmrx,signoff,756a5dd,0.263,,0.085,,,,
+r27_antenna_closure,tmrx_channel,gds,bf8e464,0.443,,0.011,0,0,389809,22079
+r27_antenna_closure,tmrx_channel,signoff,bf8e464,0.680,,0.027,,,,
+r27_antenna_closure,tmrx,gds,bf8e464,0.116,,0.095,0,0,335923,25390
+r27_antenna_closure,tmrx,signoff,bf8e464,0.296,,0.082,,,,

@@ -32,31 +32,33 @@ window compare).
 
 Both levels are signed off: `signoff run` gives SIGNOFF PASS on
 `tmrx_channel` and on `tmrx`, in wideband, narrowband and scan_shift, on
-the layouts of run r25 (`runs/r25_levels_signed_off.rst`). Their flow is
-that of commit 7b60dab and their RTL that of 129f50c. The table gives the
+the layouts of run r27 (`runs/r27_antenna_closure.rst`), which also pass
+the project's antenna check by process step. Their flow is that of commit
+bf8e464 and their RTL that of 129f50c. The table gives the
 specification's targets against the figures of that run.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Sign-off, all three modes, both levels | SIGNOFF PASS | SIGNOFF PASS on both (28 checks on the channel, 30 on the top, the level check included) | r25 |
-| Throughput | 1 sample per core cycle | 1 (sign-off figure `bench_samples_per_cycle`) | r25 |
-| Carrier loop latency | at most 13 cycles | 12 (`bench_loop_latency_cycles`) | r25 |
-| Channel timing, sign-off | met in every mode and corner | setup +0.618 ns, hold +0.026 ns | r25 |
-| Top timing, sign-off | met in every mode and corner | setup +0.238 ns, hold +0.094 ns | r25 |
-| Electrical, clocks, DRC, LVS, antennas, routing | clean at both levels | pass at both levels (DRC on the kit's main rules, see below) | r25 |
-| Channel utilization | 52% | 52.83% (cells 389,153 um2 and SRAMs 385,067 um2 over the core) | r25, layout-targets |
+| Sign-off, all three modes, both levels | SIGNOFF PASS | SIGNOFF PASS on both (27 checks on the channel, 29 on the top, the level check included; the lock check, N/A in the build clone, passed in r25) | r27 |
+| Throughput | 1 sample per core cycle | 1 (sign-off figure `bench_samples_per_cycle`) | r27 |
+| Carrier loop latency | at most 13 cycles | 12 (`bench_loop_latency_cycles`) | r27 |
+| Channel timing, sign-off | met in every mode and corner | setup +0.680 ns, hold +0.027 ns | r27 |
+| Top timing, sign-off | met in every mode and corner | setup +0.296 ns, hold +0.082 ns | r27 |
+| Electrical, clocks, DRC, LVS, antennas, routing | clean at both levels | pass at both levels; the kit's extra DRC rules, left out of sign-off, gave no error on the channel | r27 |
+| Antennas by process step (project check) | kit's ratios, channels included | no marker on the top's GDS | r27, antenna-strict |
+| Channel utilization | 52% | 52.88% (cells 389,809 um2 and SRAMs 385,067 um2 over the core) | r27, layout-targets |
 | Channel outline, die | fixed at RTL freeze | channel 1,452.00 x 1,009.26 um (1,465,446 um2); die 2,984.16 x 2,298.52 um (6,859,151 um2), 1.30:1 | r13 on |
-| Routing channels between partitions | at most 40 um | 39.84 um, both column gaps | r25, layout-targets |
-| Static IR drop | at most 1% at the top, 3% summed | top 0.112% (VDD) and 0.128% (VSS), channel 0.046% and 0.061%, summed 0.157% and 0.189% | r25, layout-targets |
-| Power | | channel 17.049 mW, top with four channels 99.279 mW (sign-off estimate) | r25 |
-| clk_core insertion, block | at most 5.1 ns | 4.657 ns wideband, 4.641 ns narrowband | r25, flat timing |
-| clk_core skew, block | at most 0.7 ns | 0.545 ns in both modes | r25, flat timing |
-| West-port mean arrival | 4.5 ns within 0.2 ns | 4.522 ns wideband, 4.505 ns narrowband | r25, flat timing |
-| clk_core inside the channel | 2.0 to 2.4 ns, skew 0.3 ns | 2.216 to 2.714 ns, mean 2.463 ns, skew 0.498 ns at slow (flow, scaled wires) | r25 |
-| Clock switch pulse width | no clk_core pulse under 3.7 ns | 3.7035 ns on the final top netlist (3 seeds, 600 writes each) | r25 |
-| Clock switch time | within 6 clk_nb cycles | at most 4.942 clk_nb cycles (zero delay) | r25 |
-| Scan chains | ten chains flushed at clk_scan | 10 of 10 on the final netlists | r25 |
-| Four-state after reset | no unknown control output | 320 checks passed on the final netlist | r25 |
+| Routing channels between partitions | at most 40 um | 39.84 um, both column gaps | r27, layout-targets |
+| Static IR drop | at most 1% at the top, 3% summed | top 0.112% (VDD) and 0.127% (VSS), channel 0.046% and 0.062%, summed 0.157% and 0.189% | r27, layout-targets |
+| Power | | channel 17.057 mW, top with four channels 99.151 mW (sign-off estimate) | r27 |
+| clk_core insertion, block | at most 5.1 ns | 4.694 ns wideband, 4.671 ns narrowband | r27, flat timing |
+| clk_core skew, block | at most 0.7 ns | 0.514 ns in both modes | r27, flat timing |
+| West-port mean arrival | 4.5 ns within 0.2 ns | 4.610 ns wideband, 4.586 ns narrowband | r27, flat timing |
+| clk_core inside the channel | 2.0 to 2.4 ns, skew 0.3 ns | 2.224 to 2.705 ns, mean 2.462 ns, skew 0.481 ns at slow (flow, scaled wires) | r27 |
+| Clock switch pulse width | no clk_core pulse under 3.7 ns | 3.7035 ns on the final top netlist (3 seeds, 600 writes each) | r27 |
+| Clock switch time | within 6 clk_nb cycles | at most 4.942 clk_nb cycles (zero delay) | r27 |
+| Scan chains | ten chains flushed at clk_scan | 10 of 10 on the final netlists | r27 |
+| Four-state after reset | no unknown control output | 320 checks passed on the final netlist | r27 |
 
 ## Closed and open
 
@@ -67,26 +69,31 @@ levels, the frozen RTL, the self-checking testbench (twelve runs, with
 line and branch coverage over 90% at each level), the mutant bars of both
 levels, the constraints of both levels in three modes, and the project's
 own scripts (scan shift, flat timing, four-state, clock switch with its
-SDF run, channel utilization, routing-channel widths and the IR sum of
-both levels).
+SDF run, channel utilization, routing-channel widths, the IR sum of
+both levels, and antennas by process step on the top's GDS).
 
 Left out, and open:
 
-- DRC runs the kit's main rules at both levels. The extra rules are left
-  out, as a release leaves them out above 10,000 cells, because their
-  longest deck alone took 1 h 42 min on one channel. They passed on the
-  channel of run r22 and have not been run on r25's layouts.
-- The channel's own clk_core spread (0.498 ns at slow) misses the plan's
-  0.3 ns and its mean (2.463 ns) lies over the plan's band of 2.0 to
+- Sign-off's DRC runs the kit's main rules at both levels, and leaves
+  the extra rules out above 10,000 cells. The extra rules were run apart,
+  for information, on the channels of runs r26 and r27 (no error, in
+  4,484 s and 5,888 s); they have not been run on the top.
+- The antenna check by process step (`make antenna-strict`) is the
+  project's own, since sign-off reads the kit's deck, which counts a
+  driver that only a higher metal joins. It passes on r27's top GDS. It
+  uses the kit's limits with no allowance, so a net that the router reads
+  just under its limit can still fail it after a new route.
+- The channel's own clk_core spread (0.481 ns at slow) misses the plan's
+  0.3 ns and its mean (2.462 ns) lies over the plan's band of 2.0 to
   2.4 ns. The block's bounds of 5.1 ns and 0.7 ns are met. This stands in
   `signoff/pending` as a project row.
-- Flat timing of both levels reads hold -0.144 ns in scan_shift at fast
+- Flat timing of both levels reads hold -0.133 ns in scan_shift at fast
   on functional D pins of scan flops, which shift never loads, and
-  +0.006 ns over the pins that it loads. A capture mode, which the
+  +0.003 ns over the pins that it loads. A capture mode, which the
   specification does not define, would need those paths timed. Flat hold
-  in wideband and narrowband at fast is +0.006 ns.
+  in wideband and narrowband at fast is +0.003 ns, a thin margin.
 - The clock switch test's SDF run at slow, which is for information,
-  passes its 305 checks but counts clk_wb low phases of 3.5125 ns at
+  passes its 305 checks but counts clk_wb low phases of 3.5115 ns at
   clk_core, 0.19 ns under the source's, since the path from the gate
   falls slower than it rises. The 3.7 ns bound is that of the zero-delay
   run, and the pulse width at the registers is judged by sign-off.
@@ -121,11 +128,15 @@ The test command, which CI runs, is
 
     make ci
 
-It passed at commit aaded00 (with an empty HOME, in about 60 minutes
-beside two sign-off runs; `.ci/run` itself passed at ce508ff). It places both levels, checks them against the floorplan and scan targets,
-runs the early sign-off of both levels, the testbench, coverage and
-mutants under `signoff`, the clock switch test and the four-state check on
-RTL. Other targets:
+It passed at commit 0b6a61e in 19 minutes, from a fresh clone with an
+empty HOME. It places both levels, checks them against the floorplan and
+scan targets, runs the early sign-off of both levels, the testbench,
+coverage and mutants under `signoff`, the clock switch test and the
+four-state check on RTL, and the antenna check's own test cases. `make
+signoff` from a fresh clone of commit 756a5dd, with an empty `build/`,
+passed in 1 h 13 min (run r26, `runs/r26_release_from_clean.rst`), and
+gave both levels SIGNOFF PASS with the channel equal to run r25's in every
+figure. Other targets:
 
 | Target | Result |
 |---|---|
@@ -138,6 +149,8 @@ RTL. Other targets:
 | `make scan-shift` | All ten chains flushed on the final netlists |
 | `make flat-timing` | Flat timing of both levels, clock bounds of the specification |
 | `make layout-targets` | Channel utilization, routing-channel widths, IR sum of both levels |
+| `make antenna-strict` | Antennas by process step on the top's GDS, channels included (`flow/antenna_strict.py`) |
+| `make antenna-strict-test` | That check on two small layouts of its own, one that it must fail and one that it must pass |
 | `make images` | Layout pictures |
 
 `build/` may be a link to a folder elsewhere. A stage is redone when the
