@@ -397,6 +397,16 @@ switch-test-sdf:
 flat-timing:
 	$(MAKE) -f $(FLOW_DIR)/flat_timing.mk -j 2 BUILD=$(BUILD)
 
+# Each clk_core sink of the routed channel with its arrival at slow on the
+# scaled wires and the clock cells above it, latest last, and a summary by
+# clock gate (flow/clock_sinks.tcl). A report, not a check.
+.PHONY: clock-sinks
+clock-sinks:
+	$(channel-env) START_ODB=$(CHANNEL)/final.odb SPEF=$(CHANNEL)/final_slow.spef \
+	  SDC=constraints/tmrx_channel_wideband.sdc CLOCK=clk_core OUT=$(CHANNEL)/reports/final_clock_sinks.txt \
+	  $(OPENROAD) $(FLOW_DIR)/clock_sinks.tcl >$(CHANNEL)/clock_sinks.log 2>&1 || { tail $(CHANNEL)/clock_sinks.log; exit 1; }
+	grep -v '^\[' $(CHANNEL)/clock_sinks.log | sed -n '/^latest/,$$p' | head -12
+
 # every chain flushed on the final netlists of both levels
 scan-shift:
 	$(MAKE) -C tests/scan_shift netlist NETLIST=$(abspath $(TOP))/final.v CHANNEL=$(abspath $(CHANNEL))/final.v \
