@@ -119,7 +119,8 @@ of each.
 
 The state of each finding's covering tests is given below, from the
 testbench and the project's own tests on RTL and on the final netlists of
-both levels, and from the sign-off of both levels in run r27.
+both levels, and from the sign-off of both levels in run r28 (equal in
+every figure to run r27).
 
 .. list-table::
    :header-rows: 1

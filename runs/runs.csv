@@ -50,3 +50,9 @@ r27_antenna_closure,tmrx_channel,gds,bf8e464,0.443,,0.011,0,0,389809,22079
 r27_antenna_closure,tmrx_channel,signoff,bf8e464,0.680,,0.027,,,,
 r27_antenna_closure,tmrx,gds,bf8e464,0.116,,0.095,0,0,335923,25390
 r27_antenna_closure,tmrx,signoff,bf8e464,0.296,,0.082,,,,
+r28_release_from_clean,tmrx_channel,gds,6447d0c,0.443,,0.011,0,0,389809,22079
+r28_release_from_clean,tmrx_channel,signoff,6447d0c,0.680,,0.027,,,,
+r28_release_from_clean,tmrx,gds,6447d0c,0.116,,0.095,0,0,335923,25390
+r28_release_from_clean,tmrx,signoff,6447d0c,0.296,,0.082,,,,
+r29_channel_gate_feed,tmrx_channel,gds,6447d0c+patch,0.515,,0.029,0,0,390736,22112
+r29_channel_gate_feed,tmrx_channel,signoff,6447d0c+patch,0.740,,0.044,,,,

@@ -32,33 +32,36 @@ window compare).
 
 Both levels are signed off: `signoff run` gives SIGNOFF PASS on
 `tmrx_channel` and on `tmrx`, in wideband, narrowband and scan_shift, on
-the layouts of run r27 (`runs/r27_antenna_closure.rst`), which also pass
-the project's antenna check by process step. Their flow is that of commit
-bf8e464 and their RTL that of 129f50c. The table gives the
-specification's targets against the figures of that run.
+the layouts of run r28 (`runs/r28_release_from_clean.rst`), which `make
+signoff` built from an empty `build/` at commit 6447d0c, and which also
+pass the project's antenna check by process step. Their flow is that of
+commit bf8e464, unchanged to 6447d0c, and their RTL that of 129f50c. r28
+gave every figure of run r27 (`runs/r27_antenna_closure.rst`), which was
+continued from checkpoints. The table gives the specification's targets
+against the figures of r28.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Sign-off, all three modes, both levels | SIGNOFF PASS | SIGNOFF PASS on both (27 checks on the channel, 29 on the top, the level check included; the lock check, N/A in the build clone, passed in r25) | r27 |
-| Throughput | 1 sample per core cycle | 1 (sign-off figure `bench_samples_per_cycle`) | r27 |
-| Carrier loop latency | at most 13 cycles | 12 (`bench_loop_latency_cycles`) | r27 |
-| Channel timing, sign-off | met in every mode and corner | setup +0.680 ns, hold +0.027 ns | r27 |
-| Top timing, sign-off | met in every mode and corner | setup +0.296 ns, hold +0.082 ns | r27 |
-| Electrical, clocks, DRC, LVS, antennas, routing | clean at both levels | pass at both levels; the kit's extra DRC rules, left out of sign-off, gave no error on the channel | r27 |
-| Antennas by process step (project check) | kit's ratios, channels included | no marker on the top's GDS | r27, antenna-strict |
-| Channel utilization | 52% | 52.88% (cells 389,809 um2 and SRAMs 385,067 um2 over the core) | r27, layout-targets |
+| Sign-off, all three modes, both levels | SIGNOFF PASS | SIGNOFF PASS on both (28 checks on the channel, 30 on the top, the lock and level checks included) | r28 |
+| Throughput | 1 sample per core cycle | 1 (sign-off figure `bench_samples_per_cycle`) | r28 |
+| Carrier loop latency | at most 13 cycles | 12 (`bench_loop_latency_cycles`) | r28 |
+| Channel timing, sign-off | met in every mode and corner | setup +0.680 ns, hold +0.027 ns | r28 |
+| Top timing, sign-off | met in every mode and corner | setup +0.296 ns, hold +0.082 ns | r28 |
+| Electrical, clocks, DRC, LVS, antennas, routing | clean at both levels | pass at both levels; the kit's extra DRC rules, left out of sign-off, gave no error on the channel | r28 |
+| Antennas by process step (project check) | kit's ratios, channels included | no marker on the top's GDS | r28, antenna-strict |
+| Channel utilization | 52% | 52.88% (cells 389,809 um2 and SRAMs 385,067 um2 over the core) | r28, layout-targets |
 | Channel outline, die | fixed at RTL freeze | channel 1,452.00 x 1,009.26 um (1,465,446 um2); die 2,984.16 x 2,298.52 um (6,859,151 um2), 1.30:1 | r13 on |
-| Routing channels between partitions | at most 40 um | 39.84 um, both column gaps | r27, layout-targets |
-| Static IR drop | at most 1% at the top, 3% summed | top 0.112% (VDD) and 0.127% (VSS), channel 0.046% and 0.062%, summed 0.157% and 0.189% | r27, layout-targets |
-| Power | | channel 17.057 mW, top with four channels 99.151 mW (sign-off estimate) | r27 |
-| clk_core insertion, block | at most 5.1 ns | 4.694 ns wideband, 4.671 ns narrowband | r27, flat timing |
-| clk_core skew, block | at most 0.7 ns | 0.514 ns in both modes | r27, flat timing |
-| West-port mean arrival | 4.5 ns within 0.2 ns | 4.610 ns wideband, 4.586 ns narrowband | r27, flat timing |
-| clk_core inside the channel | 2.0 to 2.4 ns, skew 0.3 ns | 2.224 to 2.705 ns, mean 2.462 ns, skew 0.481 ns at slow (flow, scaled wires) | r27 |
-| Clock switch pulse width | no clk_core pulse under 3.7 ns | 3.7035 ns on the final top netlist (3 seeds, 600 writes each) | r27 |
-| Clock switch time | within 6 clk_nb cycles | at most 4.942 clk_nb cycles (zero delay) | r27 |
-| Scan chains | ten chains flushed at clk_scan | 10 of 10 on the final netlists | r27 |
-| Four-state after reset | no unknown control output | 320 checks passed on the final netlist | r27 |
+| Routing channels between partitions | at most 40 um | 39.84 um, both column gaps | r28, layout-targets |
+| Static IR drop | at most 1% at the top, 3% summed | top 0.112% (VDD) and 0.127% (VSS), channel 0.046% and 0.062%, summed 0.157% and 0.189% | r28, layout-targets |
+| Power | | channel 17.057 mW, top with four channels 99.151 mW (sign-off estimate) | r28 |
+| clk_core insertion, block | at most 5.1 ns | 4.694 ns wideband, 4.671 ns narrowband | r28, flat timing |
+| clk_core skew, block | at most 0.7 ns | 0.514 ns in both modes | r28, flat timing |
+| West-port mean arrival | 4.5 ns within 0.2 ns | 4.610 ns wideband, 4.586 ns narrowband | r28, flat timing |
+| clk_core inside the channel | 2.0 to 2.4 ns, skew 0.3 ns | 2.224 to 2.705 ns, mean 2.462 ns, skew 0.481 ns at slow (flow, scaled wires); not met | r28 |
+| Clock switch pulse width | no clk_core pulse under 3.7 ns | 3.7035 ns on the final top netlist (3 seeds, 600 writes each) | r28 |
+| Clock switch time | within 6 clk_nb cycles | at most 4.942 clk_nb cycles (zero delay) | r28 |
+| Scan chains | ten chains flushed at clk_scan | 10 of 10 on the final netlists | r28 |
+| Four-state after reset | no unknown control output | 320 checks passed on the final netlist | r28 |
 
 ## Closed and open
 
@@ -86,7 +89,19 @@ Left out, and open:
 - The channel's own clk_core spread (0.481 ns at slow) misses the plan's
   0.3 ns and its mean (2.462 ns) lies over the plan's band of 2.0 to
   2.4 ns. The block's bounds of 5.1 ns and 0.7 ns are met. This stands in
-  `signoff/pending` as a project row.
+  `signoff/pending` as a project row. `make clock-sinks` lists the
+  late sinks: they are in gated banks whose registers stand far apart
+  (the Costas filter's bank spans 774 um), whose routed trees detour.
+  Run r29 (`runs/r29_channel_gate_feed.rst`, not adopted) took the
+  SRAM clock mouth that the drive-1 channel gate fed 388 um away onto a
+  buffer: the gated root's slew at slow fell from 0.533 to 0.082 ns and
+  the mean to 2.411 ns, but the spread stayed at 0.492 ns. In the flow
+  as it stands, the channel gate still drives that wire.
+- The ECO stage (`flow/eco.tcl`) skips its antenna rounds on the
+  detailed routes when its incremental global route reports overflow.
+  In r29 that left one net at 208.16 against the kit's 200 and sign-off
+  failed on it. It did not happen in runs r26 to r28, but a new route
+  can bring it back.
 - Flat timing of both levels reads hold -0.133 ns in scan_shift at fast
   on functional D pins of scan flops, which shift never loads, and
   +0.003 ns over the pins that it loads. A capture mode, which the
@@ -128,21 +143,23 @@ The test command, which CI runs, is
 
     make ci
 
-It passed at commit 0b6a61e in 19 minutes, from a fresh clone with an
-empty HOME. It places both levels, checks them against the floorplan and
-scan targets, runs the early sign-off of both levels, the testbench,
-coverage and mutants under `signoff`, the clock switch test and the
-four-state check on RTL, and the antenna check's own test cases. `make
-signoff` from a fresh clone of commit 756a5dd, with an empty `build/`,
-passed in 1 h 13 min (run r26, `runs/r26_release_from_clean.rst`), and
-gave both levels SIGNOFF PASS with the channel equal to run r25's in every
-figure. Other targets:
+It passed at commit 6447d0c in 37 minutes, from a fresh clone with an
+empty HOME, beside a release run (19 minutes alone, at commit 0b6a61e).
+It places both levels, checks them against the floorplan and scan
+targets, runs the early sign-off of both levels, the testbench, coverage
+and mutants under `signoff`, the clock switch test and the four-state
+check on RTL, and the antenna check's own test cases. `make signoff` at
+commit 6447d0c, with an empty `build/`, passed in 3 h 44 min (run r28,
+`runs/r28_release_from_clean.rst`) beside other runs, gave both levels
+SIGNOFF PASS and equalled run r27 in every figure; alone, from a fresh
+clone of commit 756a5dd, it took 1 h 13 min (run r26). Other targets:
 
 | Target | Result |
 |---|---|
 | `make channel`, `make top` | The channel to GDS with its views, the top on them |
 | `make signoff` | Both levels, then `signoff` on each and the project's own tests |
 | `make check` | Floorplan, scan and constraint check of the placed levels |
+| `make clock-sinks` | Each clk_core sink of the routed channel with its arrival at slow and the cells above it, by clock gate (a report) |
 | `make early` | `signoff run --early` on both placed levels |
 | `make switch-test`, `make four-state` | The project's own RTL tests |
 | `make switch-test-netlist`, `make four-state-netlist`, `make switch-test-sdf` | The same on the final netlists, and the timed switch run |
