@@ -83,7 +83,8 @@ Left out, and open:
   4,484 s and 5,888 s); they have not been run on the top.
 - The antenna check by process step (`make antenna-strict`) is the
   project's own, since sign-off reads the kit's deck, which counts a
-  driver that only a higher metal joins. It passes on r27's top GDS. It
+  driver that only a higher metal joins. It passes on the top GDS of
+  runs r27 and r28. It
   uses the kit's limits with no allowance, so a net that the router reads
   just under its limit can still fail it after a new route.
 - The channel's own clk_core spread (0.481 ns at slow) misses the plan's
@@ -100,8 +101,8 @@ Left out, and open:
 - The ECO stage (`flow/eco.tcl`) skips its antenna rounds on the
   detailed routes when its incremental global route reports overflow.
   In r29 that left one net at 208.16 against the kit's 200 and sign-off
-  failed on it. It did not happen in runs r26 to r28, but a new route
-  can bring it back.
+  failed on it. In r28 that route did not overflow, but a new route can
+  bring it back.
 - Flat timing of both levels reads hold -0.133 ns in scan_shift at fast
   on functional D pins of scan flops, which shift never loads, and
   +0.003 ns over the pins that it loads. A capture mode, which the
