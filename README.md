@@ -144,8 +144,9 @@ The test command, which CI runs, is
 
     make ci
 
-It passed at commit 6447d0c in 37 minutes, from a fresh clone with an
-empty HOME, beside a release run (19 minutes alone, at commit 0b6a61e).
+It passed at commit 747d95f in 30 minutes, from a fresh clone with an
+empty HOME (at 6447d0c in 37 minutes beside a release run, and in 19
+minutes alone at 0b6a61e).
 It places both levels, checks them against the floorplan and scan
 targets, runs the early sign-off of both levels, the testbench, coverage
 and mutants under `signoff`, the clock switch test and the four-state
