@@ -123,12 +123,12 @@ $(CHANNEL)/placed.odb: $(CHANNEL)/place.stamp
 
 $(CHANNEL)/cts.stamp: FORCE | $(CHANNEL)/placed.odb
 	@$(STAMP) $@ $(CHANNEL)/placed.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_balance.tcl \
-	  $(FLOW_DIR)/timing.tcl $(CHANNEL_SDC) CTS=$(CTS_CLUSTER_SIZE),$(CTS_CLUSTER_DIAMETER),$(CTS_DISTANCE) \
+	  $(FLOW_DIR)/timing.tcl $(CHANNEL_SDC) CTS=$(CTS_CLUSTER_SIZE),$(CTS_CLUSTER_DIAMETER),$(CTS_DISTANCE),$(CTS_GATE_SPAN) \
 	  MARGINS=$(SETUP_MARGIN),$(HOLD_MARGIN) TARGET=$(CTS_TARGET_CHANNEL),$(CTS_TARGET_CHANNEL_HOST),$(CTS_TOLERANCE)
 $(CHANNEL)/cts.odb: $(CHANNEL)/cts.stamp
 	$(channel-env) CORNERS="slow fast" START_ODB=$(CHANNEL)/placed.odb SDC=constraints/tmrx_channel_wideband.sdc \
 	  CTS_TARGET=$(CTS_TARGET_CHANNEL) CTS_TARGET_HOST=$(CTS_TARGET_CHANNEL_HOST) CTS_TOLERANCE=$(CTS_TOLERANCE) \
-	  $(OPENROAD) -log $(CHANNEL)/cts.log $(FLOW_DIR)/cts.tcl
+	  CTS_GATE_SPAN=$(CTS_GATE_SPAN) $(OPENROAD) -log $(CHANNEL)/cts.log $(FLOW_DIR)/cts.tcl
 
 $(CHANNEL)/grt.stamp: FORCE | $(CHANNEL)/cts.odb
 	@$(STAMP) $@ $(CHANNEL)/cts.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/route.tcl $(FLOW_DIR)/timing.tcl $(CHANNEL_SDC)

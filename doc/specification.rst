@@ -212,9 +212,17 @@ the sink nets alone. Inside the channel the tree builder's tree is used
 with its cells kept off the SRAM column, because Metal2 and Metal4 are
 closed over the SRAMs and a clock net across the column detours round it.
 
+Ahead of the channel's tree, each clock gate of synthesis whose registers
+span more than 200 um in x or y is cloned (``flow/cts.tcl``): its
+registers are bisected by place until each part fits, and each part gets a
+copy of the gate beside it on the same clock, enable and test-enable nets.
+Synthesis gives one gate to each enable, however far apart its registers
+are placed, and the trees of such wide banks set the channel's spread.
+
 Both levels' trees are then padded toward the insertion target at the
-slow corner (``flow/clock_balance.tcl``): 2.4 ns inside the channel, and
-4.5 ns at the top with each channel pin counted at the channel's routed
+slow corner (``flow/clock_balance.tcl``): 2.25 ns inside the channel, so that
+sinks within half the skew target of it stay inside the budget of 2.0 to
+2.4 ns, and 4.5 ns at the top with each channel pin counted at the channel's routed
 mean insertion. Early branches get a delay cell or buffer as high in the
 tree as their latest sink allows, and late branches lose single-fanout
 delay buffers or are moved one buffer up. clk_host at the top is padded to

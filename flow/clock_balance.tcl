@@ -185,6 +185,19 @@ namespace eval ::clock_balance {
         && ![string match sg13g2_dlygate* [[$parent getMaster] getName]]} { return 0 }
     set upper [[$parent findITerm A] getNet]
     if {$upper eq "NULL" || [llength [$upper getITerms]] > 8} { return 0 }
+    # The net above may be a pad's, of drive 1: in run r30 the ECO moved
+    # three gates' clock pins onto a buf_1 pad, whose branch then read
+    # 0.1 ns later than before the move (the channel's latest sinks, 2.49 ns
+    # at slow). A weak buffer there becomes a buf_8; a delay cell, whose
+    # output is weak, takes no move.
+    set upper_output [$upper getFirstOutput]
+    if {$upper_output eq "NULL"} { return 0 }
+    set upper_driver [$upper_output getInst]
+    set upper_cell [[$upper_driver getMaster] getName]
+    if {[string match sg13g2_dlygate* $upper_cell]} { return 0 }
+    if {$upper_cell in {sg13g2_buf_1 sg13g2_buf_2}} {
+      $upper_driver swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+    }
     set pin [sta::find_pin "[$driver getName]/[[$input getMTerm] getName]"]
     disconnect_pin [sta::find_net [[$input getNet] getName]] $pin
     connect_pin [sta::find_net [$upper getName]] $pin

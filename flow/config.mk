@@ -29,23 +29,28 @@ REPAIR_TIMING   ?= 1
 CTS_CLUSTER_SIZE     ?= 8
 CTS_CLUSTER_DIAMETER ?= 60
 CTS_DISTANCE         ?= 100
+# a clock gate whose registers span more than this, in x or y, is cloned,
+# one copy to each part of its registers (flow/cts.tcl); 0 leaves the gates
+CTS_GATE_SPAN        ?= 200
 
 # insertion target of clk_core at the slow corner and the band around it
 # that the padding of the built tree aims for, in ns: the channel's inner
-# share of the plan's 4.5 ns, and the block's target at the top, 0.15 ns
+# share of the plan's 4.5 ns, so that sinks within half the plan's 0.3 ns
+# of skew stay inside its 2.0 to 2.4 ns (2.40 until run r30: the mean
+# then lay over the band), and the block's target at the top, 0.15 ns
 # under the plan since the routed tree of run r21 read 0.11 ns later than its
 # target (mean 4.608 ns), its west-port registers 0.28 ns (4.777 ns against
 # 4.5 +- 0.2) and the block's insertion 5.122 ns against 5.1; and the
 # channel's clk_host target, its mean arrival in run r17
-CTS_TARGET_CHANNEL      ?= 2.40
+CTS_TARGET_CHANNEL      ?= 2.25
 CTS_TARGET_CHANNEL_HOST ?= 1.50
 CTS_TARGET_TOP          ?= 4.35
 CTS_TOLERANCE           ?= 0.10
 # the channel's clk_core target of the ECO's padding on extracted wires,
 # where the routed tree of run r19 read 0.06 ns earlier on average than on
-# placement estimates; below 2.40, so that the padding keeps the mean inside
-# the plan's 2.0 to 2.4 ns
-CTS_ECO_TARGET_CHANNEL  ?= 2.35
+# placement estimates; 0.05 ns below the tree's target, so that the padding
+# keeps the mean inside the plan's 2.0 to 2.4 ns
+CTS_ECO_TARGET_CHANNEL  ?= 2.20
 
 # the top's clk_core trunk from the clock switch to the spine's middle: one
 # buf_16 every CTS_TRUNK_PITCH um; and the top tree's buffer distance

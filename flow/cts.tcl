@@ -27,11 +27,211 @@ buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 # beside the SRAM column, which read 0.24 ns later once routed than on
 # estimates (clk_core 2.12 to 3.06 ns in run r17). The early gated branches
 # are padded below their gates instead, by clock_balance.tcl.
+# ----------------------------------------------------------------------------
+# clock gates split by placement
+# ----------------------------------------------------------------------------
+# Synthesis gives one gate to each enable, however far apart its registers
+# are placed. In run r28 the latest clk_core sinks were those of such banks:
+# gate _28178_ drove 130 registers from x = 334 to 1,108 um, at 2.446 to
+# 2.705 ns on the final wires, and the status snapshot's gate 163 registers
+# from x = 24 to 898 um; their trees ran hundreds of micrometres out and
+# back, and the routed detours set the channel's spread (0.481 ns against
+# the plan's 0.3). A gate whose registers span more than CTS_GATE_SPAN um
+# in x or y is cloned: its registers are bisected by place, along the
+# longer side at the median, until each part fits the span, and each part
+# gets a copy of the gate at its median register, on the same clock,
+# enable and test-enable nets. The function is that of the one gate. Gates
+# that drive other gates or macro pins (the channel gate) are left whole.
+proc bisect_by_place {members span} {
+  set xs [lmap m $members {lindex $m 1}]
+  set ys [lmap m $members {lindex $m 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $members] < 2 || ($width <= $span && $height <= $span)} {
+    return [list $members]
+  }
+  lassign [halve_by_place $members] lower upper
+  return [concat [bisect_by_place $lower $span] [bisect_by_place $upper $span]]
+}
+
+# two halves of a list of {object x y}, split along its longer side
+proc halve_by_place {members} {
+  set xs [lmap m $members {lindex $m 1}]
+  set ys [lmap m $members {lindex $m 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $members]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+proc median_place {members} {
+  set xs [lsort -real [lmap m $members {lindex $m 1}]]
+  set ys [lsort -real [lmap m $members {lindex $m 2}]]
+  set middle [expr {[llength $members] / 2}]
+  return [list [lindex $xs $middle] [lindex $ys $middle]]
+}
+
+proc split_clock_gates {span_um report_file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set span [expr {$span_um * $dbu}]
+  set report [open $report_file w]
+  puts $report "# clock gates split by place (flow/cts.tcl), span limit $span_um um"
+  puts $report "# gate sinks x_min x_max y_min y_max (um) parts"
+  set gates [lmap inst [$block getInsts] {
+    expr {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] ? $inst : [continue]}
+  }]
+  set split 0
+  set added 0
+  foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set members {}
+    set whole 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match sg13g2_*lgcp_* [$master getName]] \
+          || [[$iterm getMTerm] getName] ne "CLK"} {
+        set whole 1
+        break
+      }
+      lassign [$inst getLocation] x y
+      lappend members [list $iterm $x $y]
+    }
+    if {$whole || [llength $members] < 2} continue
+    set parts [bisect_by_place $members $span]
+    set xs [lmap m $members {expr {[lindex $m 1] / double($dbu)}}]
+    set ys [lmap m $members {expr {[lindex $m 2] / double($dbu)}}]
+    puts $report [format "%-24s %4d %6.0f %6.0f %6.0f %6.0f %3d" [$gate getName] [llength $members] \
+      [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::min {*}$ys] \
+      [tcl::mathfunc::max {*}$ys] [llength $parts]]
+    if {[llength $parts] == 1} continue
+    incr split
+    # the gate keeps the part nearest to it
+    lassign [$gate getLocation] gate_x gate_y
+    set nearest 0
+    set nearest_distance Inf
+    foreach part $parts index [lsearch -all $parts *] {
+      lassign [median_place $part] x y
+      set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+      if {$distance < $nearest_distance} {
+        set nearest $index
+        set nearest_distance $distance
+      }
+    }
+    set count 0
+    foreach part $parts index [lsearch -all $parts *] {
+      lassign [median_place $part] x y
+      if {$index == $nearest} {
+        $gate setLocation [expr {round($x)}] [expr {round($y)}]
+        continue
+      }
+      incr count
+      set name "[$gate getName]_part$count"
+      set copy [odb::dbInst_create $block [$gate getMaster] $name]
+      foreach term {CLK GATE SCE} {
+        set net [[$gate findITerm $term] getNet]
+        if {$net eq "NULL"} { error "clock gates: [$gate getName]/$term is not connected" }
+        [$copy findITerm $term] connect $net
+      }
+      set net [odb::dbNet_create $block "${name}_gclk"]
+      [$copy findITerm GCLK] connect $net
+      foreach member $part {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $copy setLocation [expr {round($x)}] [expr {round($y)}]
+      $copy setPlacementStatus PLACED
+      incr added
+    }
+  }
+  puts $report "# $split gates split, $added copies added"
+  close $report
+  return [list $split $added]
+}
+if {$::env(CTS_GATE_SPAN) > 0} {
+  lassign [split_clock_gates $::env(CTS_GATE_SPAN) $reports/cts_gate_split.txt] split added
+  puts "clock gates: $split split by place, $added copies"
+  global_connect
+  detailed_placement
+  # the enable and test-enable nets' new loads
+  estimate_parasitics -placement
+  repair_design
+  detailed_placement
+  global_connect
+}
+
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_DISTANCE) -no_insertion_delay -repair_clock_nets
+
+# The builder's H-tree can give its root buffer 16 loads on a net of about
+# 70 sinks: in run r30 four nets below the split gates of _28141_ and
+# _28142_ did, against the kit's fanout limit of 8. A clock net over 8
+# loads has its loads bisected by place into groups of at most 8, and each
+# group gets a buf_8 at its median, driven from the net; the rounds below
+# balance the added stage.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set count 0
+  set work [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]
+  while {[llength $work]} {
+    set net [lindex $work 0]
+    set work [lrange $work 1 end]
+    if {[$net getFirstOutput] eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm $x $y]
+    }
+    if {[llength $loads] <= $limit} continue
+    # groups of at most the limit, by halving along the longer side
+    set groups [list $loads]
+    while {[tcl::mathfunc::max {*}[lmap group $groups {llength $group}]] > $limit} {
+      set next {}
+      foreach group $groups {
+        if {[llength $group] <= $limit} {
+          lappend next $group
+        } else {
+          lappend next {*}[halve_by_place $group]
+        }
+      }
+      set groups $next
+    }
+    foreach group $groups {
+      lassign [median_place $group] x y
+      set buffer [odb::dbInst_create $block $master clock_fanout_$count]
+      set leaf [odb::dbNet_create $block clock_fanout_net_$count]
+      $leaf setSigType CLOCK
+      foreach member $group {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $leaf
+      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+      $buffer setPlacementStatus PLACED
+      incr count
+    }
+    # the net now drives one buffer a group, which may still be over
+    lappend work $net
+  }
+  return $count
+}
+puts "clock nets over fanout 8: [split_clock_fanout 8] buffers added"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 source $::env(FLOW_DIR)/clock_balance.tcl
 foreach root {clk_core clk_host} {
   puts "$root cells moved off the SRAM column: [::clock_balance::clear_macros $root]"
@@ -178,6 +378,9 @@ proc feed_sram_clocks {targets} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || [llength [$net getITerms]] > 8} continue
       if {[string match sram_clock_* [$net getName]]} continue
+      # a clock buffer's net: the channel gate, of drive 1, fed the mouth of
+      # SRAMs 0 and 1 388 um away in run r28 (0.533 ns of slew at slow)
+      if {![is_clock_buffer [$driver getInst]]} continue
       if {[clock_arrival_at $driver] > $target - 0.5} continue
       lassign [[$driver getInst] getLocation] x y
       set distance [expr {abs($x - $mouth_x) + abs($y - $mouth_y)}]

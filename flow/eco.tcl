@@ -54,6 +54,12 @@ report_routed $reports/eco_${mode}_before.txt
 # late branches up is made here, on the wires as routed, ahead of the
 # repairs. Its new nets have no wires yet, so their sinks read a little
 # early until the route below.
+# Cells as routed, before the clock round and the repairs: only cells added
+# or resized after this point move in legalization.
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
 if {[llength $eco_clock_targets]} {
   source $::env(FLOW_DIR)/clock_balance.tcl
   set ::clock_balance::pad_cells {sg13g2_dlygate4sd3_1 0.70 sg13g2_buf_8 0.12 sg13g2_buf_4 0.10}
@@ -387,10 +393,6 @@ proc legalize_changed {cells} {
 # ----------------------------------------------------------------------------
 # repair
 # ----------------------------------------------------------------------------
-set cells {}
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
 remove_fillers
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 if {"design" in $::env(ECO_STEPS)} {
@@ -546,12 +548,17 @@ set antennas [check_antennas -report_file $reports/eco_antennas.txt]
 
 # Antenna repair on the global routes works from estimates, so nets that
 # break the rule on their detailed routes get diodes and are routed again,
-# as in the main route. The router refuses congested guides (DRT-0352), so
-# the rounds need a global route without overflow.
+# as in the main route. The rounds used to need a global route without
+# overflow, since the router refuses guides marked congested (DRT-0352);
+# in the channel's scan_shift ECO of run r29 the incremental route
+# overflowed, the rounds were skipped and one net stayed over the kit's
+# ratio (208.16 against 200). The rounds' incremental routes now end with
+# -allow_congestion, which leaves the guides unmarked, as the main route's
+# global route does, and the router resolves the overflow.
 if {$congested && $antennas > 0} {
-  puts "eco $mode: global route congested, no antenna rounds on the detailed routes"
+  puts "eco $mode: global route congested, antenna rounds on routes that allow it"
 }
-for {set round 1} {!$congested && $round <= $eco_antenna_rounds && $antennas > 0} {incr round} {
+for {set round 1} {$round <= $eco_antenna_rounds && $antennas > 0} {incr round} {
   remove_fillers
   # one iteration, since the detailed routes do not change until routed
   # again (GRT-0121): three put 20 diodes on one net of 8 gates in the
@@ -560,7 +567,7 @@ for {set round 1} {!$congested && $round <= $eco_antenna_rounds && $antennas > 0
   global_route -start_incremental
   guard_fanout ${mode}_antenna$round 8
   detailed_placement
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   eco_route _antenna$round
