@@ -567,7 +567,11 @@ for {set round 1} {$round <= $eco_antenna_rounds && $antennas > 0} {incr round} 
   global_route -start_incremental
   guard_fanout ${mode}_antenna$round 8
   detailed_placement
-  global_route -end_incremental -allow_congestion
+  # With -allow_congestion and no report file named, the router wrote the
+  # congestion report to a file of garbage name in the working folder
+  # (run r31), so the file is named.
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $reports/eco_congestion_antenna$round.rpt
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   eco_route _antenna$round
