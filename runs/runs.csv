@@ -56,3 +56,9 @@ r28_release_from_clean,tmrx,gds,6447d0c,0.116,,0.095,0,0,335923,25390
 r28_release_from_clean,tmrx,signoff,6447d0c,0.296,,0.082,,,,
 r29_channel_gate_feed,tmrx_channel,gds,6447d0c+patch,0.515,,0.029,0,0,390736,22112
 r29_channel_gate_feed,tmrx_channel,signoff,6447d0c+patch,0.740,,0.044,,,,
+r30_channel_gate_split,tmrx_channel,gds,f308af7,0.167,,0.049,0,0,387603,21885
+r30_channel_gate_split,tmrx_channel,signoff,f308af7,0.410,,0.040,,,,
+r31_release_from_clean,tmrx_channel,gds,f308af7,0.167,,0.049,0,0,387603,21885
+r31_release_from_clean,tmrx_channel,signoff,f308af7,0.410,,0.040,,,,
+r31_release_from_clean,tmrx,gds,f308af7,0.060,,0.059,0,0,335662,25339
+r31_release_from_clean,tmrx,signoff,f308af7,0.285,,0.083,,,,

@@ -32,36 +32,37 @@ window compare).
 
 Both levels are signed off: `signoff run` gives SIGNOFF PASS on
 `tmrx_channel` and on `tmrx`, in wideband, narrowband and scan_shift, on
-the layouts of run r28 (`runs/r28_release_from_clean.rst`), which `make
-signoff` built from an empty `build/` at commit 6447d0c, and which also
-pass the project's antenna check by process step. Their flow is that of
-commit bf8e464, unchanged to 6447d0c, and their RTL that of 129f50c. r28
-gave every figure of run r27 (`runs/r27_antenna_closure.rst`), which was
-continued from checkpoints. The table gives the specification's targets
-against the figures of r28.
+the layouts of run r31 (`runs/r31_release_from_clean.rst`), which `make
+signoff` built from an empty `build/` at commit f308af7, and which also
+pass the project's antenna check by process step. Their RTL is that of
+129f50c. Commit 7914adc, since, only names a report file of the ECO stage;
+the channel's ECO run again with it gave a checkpoint byte-identical to
+r31's. No pending row is left, so `signoff/pending` is gone. The table gives the
+specification's targets against the figures of r31; the project's own
+scripts ran on a copy of r31's build (the run's record says so).
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Sign-off, all three modes, both levels | SIGNOFF PASS | SIGNOFF PASS on both (28 checks on the channel, 30 on the top, the lock and level checks included) | r28 |
-| Throughput | 1 sample per core cycle | 1 (sign-off figure `bench_samples_per_cycle`) | r28 |
-| Carrier loop latency | at most 13 cycles | 12 (`bench_loop_latency_cycles`) | r28 |
-| Channel timing, sign-off | met in every mode and corner | setup +0.680 ns, hold +0.027 ns | r28 |
-| Top timing, sign-off | met in every mode and corner | setup +0.296 ns, hold +0.082 ns | r28 |
-| Electrical, clocks, DRC, LVS, antennas, routing | clean at both levels | pass at both levels; the kit's extra DRC rules, left out of sign-off, gave no error on the channel | r28 |
-| Antennas by process step (project check) | kit's ratios, channels included | no marker on the top's GDS | r28, antenna-strict |
-| Channel utilization | 52% | 52.88% (cells 389,809 um2 and SRAMs 385,067 um2 over the core) | r28, layout-targets |
+| Sign-off, all three modes, both levels | SIGNOFF PASS | SIGNOFF PASS on both (28 checks on the channel, 30 on the top, the lock and level checks included) | r31 |
+| Throughput | 1 sample per core cycle | 1 (sign-off figure `bench_samples_per_cycle`) | r31 |
+| Carrier loop latency | at most 13 cycles | 12 (`bench_loop_latency_cycles`) | r31 |
+| Channel timing, sign-off | met in every mode and corner | setup +0.410 ns, hold +0.040 ns | r31 |
+| Top timing, sign-off | met in every mode and corner | setup +0.285 ns, hold +0.083 ns | r31 |
+| Electrical, clocks, DRC, LVS, antennas, routing | clean at both levels | pass at both levels; the kit's extra DRC rules, left out of sign-off, gave no error on the channels of runs r26 and r27 (not run on r31) | r31 |
+| Antennas by process step (project check) | kit's ratios, channels included | no marker on the top's GDS | r31, antenna-strict |
+| Channel utilization | 52% | 52.73% (cells 387,603 um2 and SRAMs 385,067 um2 over the core) | r31, layout-targets |
 | Channel outline, die | fixed at RTL freeze | channel 1,452.00 x 1,009.26 um (1,465,446 um2); die 2,984.16 x 2,298.52 um (6,859,151 um2), 1.30:1 | r13 on |
-| Routing channels between partitions | at most 40 um | 39.84 um, both column gaps | r28, layout-targets |
-| Static IR drop | at most 1% at the top, 3% summed | top 0.112% (VDD) and 0.127% (VSS), channel 0.046% and 0.062%, summed 0.157% and 0.189% | r28, layout-targets |
-| Power | | channel 17.057 mW, top with four channels 99.151 mW (sign-off estimate) | r28 |
-| clk_core insertion, block | at most 5.1 ns | 4.694 ns wideband, 4.671 ns narrowband | r28, flat timing |
-| clk_core skew, block | at most 0.7 ns | 0.514 ns in both modes | r28, flat timing |
-| West-port mean arrival | 4.5 ns within 0.2 ns | 4.610 ns wideband, 4.586 ns narrowband | r28, flat timing |
-| clk_core inside the channel | 2.0 to 2.4 ns, skew 0.3 ns | 2.224 to 2.705 ns, mean 2.462 ns, skew 0.481 ns at slow (flow, scaled wires); not met | r28 |
-| Clock switch pulse width | no clk_core pulse under 3.7 ns | 3.7035 ns on the final top netlist (3 seeds, 600 writes each) | r28 |
-| Clock switch time | within 6 clk_nb cycles | at most 4.942 clk_nb cycles (zero delay) | r28 |
-| Scan chains | ten chains flushed at clk_scan | 10 of 10 on the final netlists | r28 |
-| Four-state after reset | no unknown control output | 320 checks passed on the final netlist | r28 |
+| Routing channels between partitions | at most 40 um | 39.84 um, both column gaps | r31, layout-targets |
+| Static IR drop | at most 1% at the top, 3% summed | top 0.097% (VDD) and 0.130% (VSS), channel 0.055% and 0.052%, summed 0.152% and 0.182% | r31, layout-targets |
+| Power | | channel 18.087 mW, top with four channels 103.507 mW (sign-off estimate) | r31 |
+| clk_core insertion, block | at most 5.1 ns | 4.805 ns wideband, 4.783 ns narrowband | r31, flat timing |
+| clk_core skew, block | at most 0.7 ns | 0.525 ns in both modes | r31, flat timing |
+| West-port mean arrival | 4.5 ns within 0.2 ns | 4.579 ns wideband, 4.557 ns narrowband | r31, flat timing |
+| clk_core inside the channel | 2.0 to 2.4 ns, skew 0.3 ns | 2.100 to 2.397 ns, mean 2.246 ns, skew 0.297 ns at slow (flow, scaled wires) | r31 |
+| Clock switch pulse width | no clk_core pulse under 3.7 ns | 3.7035 ns on the final top netlist (3 seeds, 600 writes each) | r31 |
+| Clock switch time | within 6 clk_nb cycles | at most 4.942 clk_nb cycles (zero delay) | r31 |
+| Scan chains | ten chains flushed at clk_scan | 10 of 10 on the final netlists | r31 |
+| Four-state after reset | no unknown control output | 320 checks passed on the final netlist | r31 |
 
 ## Closed and open
 
@@ -84,33 +85,25 @@ Left out, and open:
 - The antenna check by process step (`make antenna-strict`) is the
   project's own, since sign-off reads the kit's deck, which counts a
   driver that only a higher metal joins. It passes on the top GDS of
-  runs r27 and r28. It
+  runs r27, r28 and r31. It
   uses the kit's limits with no allowance, so a net that the router reads
   just under its limit can still fail it after a new route.
-- The channel's own clk_core spread (0.481 ns at slow) misses the plan's
-  0.3 ns and its mean (2.462 ns) lies over the plan's band of 2.0 to
-  2.4 ns. The block's bounds of 5.1 ns and 0.7 ns are met. This stands in
-  `signoff/pending` as a project row. `make clock-sinks` lists the
-  late sinks: they are in gated banks whose registers stand far apart
-  (the Costas filter's bank spans 774 um), whose routed trees detour.
-  Run r29 (`runs/r29_channel_gate_feed.rst`, not adopted) took the
-  SRAM clock mouth that the drive-1 channel gate fed 388 um away onto a
-  buffer: the gated root's slew at slow fell from 0.533 to 0.082 ns and
-  the mean to 2.411 ns, but the spread stayed at 0.492 ns. In the flow
-  as it stands, the channel gate still drives that wire.
-- The ECO stage (`flow/eco.tcl`) skips its antenna rounds on the
-  detailed routes when its incremental global route reports overflow.
-  In r29 that left one net at 208.16 against the kit's 200 and sign-off
-  failed on it. In r28 that route did not overflow, but a new route can
-  bring it back.
-- Flat timing of both levels reads hold -0.133 ns in scan_shift at fast
-  on functional D pins of scan flops, which shift never loads, and
-  +0.003 ns over the pins that it loads. A capture mode, which the
-  specification does not define, would need those paths timed. Flat hold
-  in wideband and narrowband at fast is +0.003 ns, a thin margin.
+- The channel's clock gates are split by place ahead of its tree (run
+  r30, `runs/r30_channel_gate_split.rst`), which met the channel's
+  clk_core band and skew target but cost about 1 mW a channel (18.087
+  against 17.057 mW) and 0.27 ns of the channel's setup slack at
+  sign-off. The channel's skew, 0.297 ns, is 3 ps inside the plan's 0.3.
+- The ECO's antenna rounds now run when its incremental global route
+  overflows, on routes that allow the congestion; in r31 the channel's
+  route overflowed, the round ran and no antenna net was left.
+- Flat timing of both levels reads hold -0.071 ns in scan_shift at fast
+  on functional D pins of scan flops, which shift never loads (r28:
+  -0.133 ns). A capture mode, which the specification does not define,
+  would need those paths timed. Flat hold in wideband and narrowband at
+  fast is +0.033 ns (r28: +0.003 ns).
 - The clock switch test's SDF run at slow, which is for information,
-  passes its 305 checks but counts clk_wb low phases of 3.5115 ns at
-  clk_core, 0.19 ns under the source's, since the path from the gate
+  passes its 305 checks but counts clk_wb low phases of 3.4925 ns at
+  clk_core, 0.21 ns under the source's, since the path from the gate
   falls slower than it rises. The 3.7 ns bound is that of the zero-delay
   run, and the pulse width at the registers is judged by sign-off.
 - Mutant 105 of the top's control draw (`state_wb` without reset) survives
@@ -151,10 +144,11 @@ It places both levels, checks them against the floorplan and scan
 targets, runs the early sign-off of both levels, the testbench, coverage
 and mutants under `signoff`, the clock switch test and the four-state
 check on RTL, and the antenna check's own test cases. `make signoff` at
-commit 6447d0c, with an empty `build/`, passed in 3 h 44 min (run r28,
-`runs/r28_release_from_clean.rst`) beside other runs, gave both levels
-SIGNOFF PASS and equalled run r27 in every figure; alone, from a fresh
-clone of commit 756a5dd, it took 1 h 13 min (run r26). Other targets:
+commit f308af7, with an empty `build/`, gave both levels SIGNOFF PASS
+(run r31, `runs/r31_release_from_clean.rst`); its build and sign-off
+took 2 h 43 min beside other runs. At 6447d0c it passed in 3 h 44 min
+(run r28) beside other runs, and alone, from a fresh clone of commit
+756a5dd, in 1 h 13 min (run r26). Other targets:
 
 | Target | Result |
 |---|---|
