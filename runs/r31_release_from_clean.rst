@@ -18,8 +18,11 @@ The project's own scripts (clock switch test on RTL, netlist and with
 SDF, four-state check on RTL and netlist, scan shift, flat timing, the
 antenna check's own cases and the antenna check by process step on the
 top's GDS) were run on a copy of this run's build, taken once the top's
-GDS was written, beside the run's sign-off. ``make signoff`` then runs
-them again on its own build.
+GDS was written, beside the run's sign-off. ``make signoff`` then ran
+them again on its own build and gave the same figures and verdicts
+(flat timing, layout targets, clock switch, four-state, scan shift, no
+antenna marker by process step). The whole run took 3 h 16 min, of
+which its build and sign-off took 2 h 43 min.
 
 During the channel's ECO, an antenna round's incremental global route,
 which now allows congestion, wrote its congestion report to a file of

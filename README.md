@@ -39,7 +39,7 @@ pass the project's antenna check by process step. Their RTL is that of
 the channel's ECO run again with it gave a checkpoint byte-identical to
 r31's. No pending row is left, so `signoff/pending` is gone. The table gives the
 specification's targets against the figures of r31; the project's own
-scripts ran on a copy of r31's build (the run's record says so).
+scripts gave the same figures on r31's own build and on a copy of it.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
@@ -145,8 +145,8 @@ targets, runs the early sign-off of both levels, the testbench, coverage
 and mutants under `signoff`, the clock switch test and the four-state
 check on RTL, and the antenna check's own test cases. `make signoff` at
 commit f308af7, with an empty `build/`, gave both levels SIGNOFF PASS
-(run r31, `runs/r31_release_from_clean.rst`); its build and sign-off
-took 2 h 43 min beside other runs. At 6447d0c it passed in 3 h 44 min
+(run r31, `runs/r31_release_from_clean.rst`) in 3 h 16 min beside
+other runs. At 6447d0c it passed in 3 h 44 min
 (run r28) beside other runs, and alone, from a fresh clone of commit
 756a5dd, in 1 h 13 min (run r26). Other targets:
 
