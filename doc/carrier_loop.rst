@@ -249,7 +249,7 @@ The CORDIC gain of 15 micro-rotations is 1.646760, so the magnitude is
 1.646760 times the sample's magnitude (at most 19,078 for a corner sample of
 14 bits). After micro-rotation 14 the residual angle is below
 atan(2^-14), or 0.64 LSB of e. With the truncation in x and y and the table
-rounding, e differs from atan2(Q, I) by at most 1.5 LSB for magnitudes of
+rounding, e differs from atan2(Q, I) by at most 1.6 LSB for magnitudes of
 1,000 LSB and above, and by at most 6 LSB for magnitudes of 100 LSB. The
 sample (0, 0) gives e = 18,182 and magnitude 0.
 
@@ -474,7 +474,8 @@ until the next window completes.
 ``apply_taken`` clears the sums and the count and discards a total that is
 still waiting, so the first window after an apply holds only samples taken
 under the new configuration. The results keep their values until that
-window completes. All three are 0 after reset.
+window completes. The valid sample in stage 11 at the edge that sees
+``apply_taken`` is left out. All three are 0 after reset.
 
 10. Verification
 ================

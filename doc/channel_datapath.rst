@@ -114,10 +114,12 @@ decimation count and tokens, both loops and the frame synchronizer then
 return to their reset values, the Costas integrator and word load SC_FREQ,
 and the bit synchronizer's integrator and word load SYMBOL_FREQ. The samples
 held in the input register in the cycle of ``apply_taken`` and in the cycle
-after it are discarded, and the next valid sample is sample 0. The channel
-control issues an apply after either reset ends, so normal operation always
-starts from an apply. ``sync_count`` keeps counting across applies and is
-cleared by ``rst_n`` only.
+after it are discarded, and the next valid sample is sample 0. The first of
+them is still taken at the edge that ends its cycle, and the restart at the
+next edge clears what it changed, except that a sync word that it completes
+is counted. The channel control issues an apply after either reset ends, so
+normal operation always starts from an apply. ``sync_count`` keeps counting
+across applies and is cleared by ``rst_n`` only.
 
 The mixer and CIC registers are not cleared at a restart, which saves a gate
 on each of about 1,400 flip-flops. Their old contents add to the integrators
@@ -125,7 +127,8 @@ a polynomial in the sample index of degree below N, which the N combs remove,
 and reach the comb outputs for no more than N + 1 decimated samples. The
 first N + 2 decimated samples after a restart are therefore not passed on
 (section 6.4), and every later one is exactly the value that cleared
-registers would give.
+registers would give. The first N + 2 decimated samples after ``rst_n`` are
+not passed on either.
 
 3. Input Register
 =================
@@ -522,7 +525,7 @@ amplitude at I, so each gain shift moves down by about log2(R/4) and up by
 one for each halving of the amplitude.
 
 Four channels can share one baseband when their subcarriers are odd
-multiples of 8.4375 MHz (SC_FREQ = (2k + 1) · 2^27). At R = 8 every sum and
+multiples of 8.4375 MHz (SC_FREQ = (2k + 1) · 2^28). At R = 8 every sum and
 difference of two subcarriers then falls on a zero of the decimator. The
 model runs such a case with four BPSK subcarriers of 0.5 rad each at 4.22
 Mbit/s (32 core cycles per bit), CIC = 0x0A07, COSTAS = 0x1218 and BITSYNC =

@@ -289,8 +289,10 @@ A frame is sent whole and contiguously on ``frm_``. Its first word carries
 word on ``frm_`` belongs to the same frame until its last word, and
 ``frm_channel`` does not change within a frame. When frames are waiting in
 several channels, the block forwards them in round-robin order of channel
-number, starting after the channel that sent the previous frame. A channel
-marks the last word of each frame with ``fo_last``.
+number, starting after the channel that sent the previous frame. The next
+channel is chosen when the last word of the previous frame has left its
+channel, from the channels with a frame waiting then. A channel marks the
+last word of each frame with ``fo_last``.
 
 5. Timing at the Ports
 ======================

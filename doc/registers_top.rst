@@ -88,4 +88,4 @@ side only at an apply (APPLY register). Unlisted bits read as 0.
      - FRAME_COUNT
      - RO
      - 0x0
-     - [31:0] frames forwarded on ``frm_``
+     - [31:0] frames whose last word was transferred on ``frm_``
