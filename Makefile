@@ -397,6 +397,17 @@ switch-test-sdf:
 flat-timing:
 	$(MAKE) -f $(FLOW_DIR)/flat_timing.mk -j 2 BUILD=$(BUILD)
 
+# The flat timing verdict on constraints that leave no setup or hold slack
+# (tests/cases/flat_timing), which it must fail on both
+.PHONY: flat-timing-test
+flat-timing-test:
+	if $(MAKE) -f $(FLOW_DIR)/flat_timing.mk BUILD=$(BUILD) OUT=$(BUILD)/flat_timing_test MODES=wideband CORNERS=fast \
+	  SDC_DIR=tests/cases/flat_timing; then echo "flat-timing-test: the verdict passed without slack"; exit 1; fi
+	grep -q 'missed: wideband fast: setup slack -' $(BUILD)/flat_timing_test/summary.txt \
+	  && grep -q 'missed: wideband fast: hold slack -' $(BUILD)/flat_timing_test/summary.txt \
+	  || { echo "flat-timing-test: the verdict failed without both slack misses"; exit 1; }
+	@echo "flat-timing-test: the verdict failed on setup and hold slack"
+
 # Each clk_core sink of the routed channel with its arrival at slow on the
 # scaled wires and the clock cells above it, latest last, and a summary by
 # clock gate (flow/clock_sinks.tcl). A report, not a check.

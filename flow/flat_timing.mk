@@ -16,6 +16,9 @@ CHANNEL_SPEF    ?= $(BUILD)/tmrx_channel/final.spef
 # A development run on a top without extraction sets NO_TOP_SPEF=1.
 NO_TOP_SPEF     ?= 0
 
+# the test of the verdict reads constraints without slack from its own folder
+SDC_DIR         ?= constraints
+
 MODES           ?= wideband narrowband scan_shift
 CORNERS         ?= slow fast
 RUN_THREADS     ?= 1
@@ -45,7 +48,7 @@ RUNS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(mode)_$(corner)))
 corner-of = $(lastword $(subst _, ,$(1)))
 
 export INSERTION_MAX_NS SKEW_MAX_NS TARGET_NS WINDOW_NS BOUND_CORNER BOUND_MODES \
-  TOP_NETLIST TOP_SPEF CHANNEL_NETLIST CHANNEL_SPEF NO_TOP_SPEF OUT
+  TOP_NETLIST TOP_SPEF CHANNEL_NETLIST CHANNEL_SPEF NO_TOP_SPEF OUT SDC_DIR
 
 .PHONY: all inputs $(RUNS)
 

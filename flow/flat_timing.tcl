@@ -24,8 +24,8 @@ if {$without_top_spef} {
 if {![llength $::env(LIBS)]} {
   error "no libraries for corner $corner"
 }
-set inputs [concat $::env(LIBS) $::env(TOP_NETLIST) $::env(CHANNEL_NETLIST) $::env(CHANNEL_SPEF) $top_spef \
-  constraints/tmrx_$mode.sdc]
+set sdc $::env(SDC_DIR)/tmrx_$mode.sdc
+set inputs [concat $::env(LIBS) $::env(TOP_NETLIST) $::env(CHANNEL_NETLIST) $::env(CHANNEL_SPEF) $top_spef $sdc]
 foreach file $inputs {
   if {![file isfile $file]} {
     error "missing input $file"
@@ -83,7 +83,7 @@ if {[llength $loaded]} {
 # The mode's constraints as sign-off reads them, with the clock tree built
 # so that every clock is propagated and the port budgets count from it.
 set ::clock_tree_built 1
-read_sdc constraints/tmrx_$mode.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
@@ -160,15 +160,14 @@ if {![llength $west]} {
 # ----------------------------------------------------------------------------
 # slack
 # ----------------------------------------------------------------------------
-# for information, since sign-off judges it
 set setup_wns [ns [sta::worst_slack_cmd max]]
 set hold_wns  [ns [sta::worst_slack_cmd min]]
 
 # In shift, scan_en holds every scan flop's SCE at 1, and such a flop then
-# loads SCD and never D (next state SCE ? SCD : D). The library's hold check
-# on D has no condition, so shift hold is also given over the pins that
-# shift loads, with the D pins of flops whose SCE is a constant 1 left out.
-# A flop whose SCE is not constant keeps its D pin.
+# loads SCD and never D (next state SCE ? SCD : D). The library's checks on
+# D have no condition, so shift slack is judged over the pins that shift
+# loads, with the D pins of flops whose SCE is a constant 1 left out. A flop
+# whose SCE is not constant keeps its D pin. Slack over every pin is listed.
 set uncaptured {}
 if {$mode eq "scan_shift"} {
   foreach enable [get_pins -hierarchical */SCE] {
@@ -182,19 +181,26 @@ if {$mode eq "scan_shift"} {
   if {![llength $uncaptured]} {
     error "scan_en holds no SCE pin at 1 in $mode"
   }
-  set_false_path -hold -to $uncaptured
+  set_false_path -to $uncaptured
 }
-set shift_hold_wns [ns [sta::worst_slack_cmd min]]
+set judged_setup_wns [ns [sta::worst_slack_cmd max]]
+set judged_hold_wns  [ns [sta::worst_slack_cmd min]]
 
 # ----------------------------------------------------------------------------
 # bounds
 # ----------------------------------------------------------------------------
-# clk_core insertion and skew over every sink, SRAMs included, and the
-# west-port mean against the insertion target, in the functional modes at
-# the slow corner
+# Negative setup or hold slack fails every mode and corner. clk_core
+# insertion and skew over every sink, SRAMs included, and the west-port mean
+# against the insertion target are judged in the functional modes at the
+# slow corner.
 set misses {}
+if {$judged_setup_wns < 0} {
+  lappend misses [format "setup slack %.3f ns" $judged_setup_wns]
+}
+if {$judged_hold_wns < 0} {
+  lappend misses [format "hold slack %.3f ns" $judged_hold_wns]
+}
 set bound [expr {$corner eq $::env(BOUND_CORNER) && $mode in $::env(BOUND_MODES)}]
-set verdict info
 if {$bound} {
   if {$main_clock ne "clk_core"} {
     error "clk_core reaches no register in $mode"
@@ -222,8 +228,8 @@ if {$bound} {
     lappend misses [format "west-port mean %.3f ns outside %.3f +- %.3f ns" $west_mean $::env(TARGET_NS) \
       $::env(WINDOW_NS)]
   }
-  set verdict [expr {[llength $misses] ? "FAIL" : "pass"}]
 }
+set verdict [expr {[llength $misses] ? "FAIL" : "pass"}]
 
 # ----------------------------------------------------------------------------
 # report
@@ -236,7 +242,7 @@ puts $report [format "%-16s %s" channel $::env(CHANNEL_NETLIST)]
 puts $report [format "%-16s %s" top_spef [expr {$without_top_spef ? "none (NO_TOP_SPEF=1)" : $top_spef}]]
 puts $report [format "%-16s %s on %s" channel_spef $::env(CHANNEL_SPEF) [join $channels " "]]
 puts $report [format "%-16s %s" libraries [join $::env(LIBS) " "]]
-puts $report [format "%-16s %s" constraints constraints/tmrx_$mode.sdc]
+puts $report [format "%-16s %s" constraints $sdc]
 if {$without_top_spef} {
   puts $report ""
   puts $report "The top's nets have no parasitics: its wire delays are left out and the figures are estimates."
@@ -281,11 +287,12 @@ foreach chosen [lsort [array names ::clock_arrival::chosen]] {
 }
 
 puts $report ""
-puts $report [format "%-16s %9.3f ns" setup_wns $setup_wns]
-puts $report [format "%-16s %9.3f ns" hold_wns $hold_wns]
+puts $report [format "%-16s %9.3f ns, every pin" setup_wns $setup_wns]
+puts $report [format "%-16s %9.3f ns, every pin" hold_wns $hold_wns]
 if {[llength $uncaptured]} {
-  puts $report [format "%-16s %9.3f ns, without the D pins of %d flops whose SCE is held at 1" shift_hold_wns \
-    $shift_hold_wns [llength $uncaptured]]
+  puts $report [format "%-16s %9.3f ns, without the D pins of %d flops whose SCE is held at 1" shift_setup_wns \
+    $judged_setup_wns [llength $uncaptured]]
+  puts $report [format "%-16s %9.3f ns, the same pins" shift_hold_wns $judged_hold_wns]
 }
 
 puts $report ""
@@ -294,10 +301,17 @@ if {$bound} {
   puts $report [format "%-16s %9.3f ns" skew_max $::env(SKEW_MAX_NS)]
   puts $report [format "%-16s %9.3f ns +- %.3f ns" west_target $::env(TARGET_NS) $::env(WINDOW_NS)]
   foreach miss $misses {
-    puts $report "missed: $miss"
+    if {![string match "* slack *" $miss]} {
+      puts $report "missed: $miss"
+    }
   }
 } else {
   puts $report "no clock bound at this mode and corner"
+}
+foreach miss $misses {
+  if {[string match "* slack *" $miss]} {
+    puts $report "missed: $miss"
+  }
 }
 puts $report "verdict: $verdict"
 
@@ -317,7 +331,7 @@ set rows [open $out/$name.row.tmp w]
 foreach clock [concat $main_clock [lsearch -all -inline -not [dict keys $arrival] $main_clock]] {
   lassign [spread [dict values [dict get $arrival $clock]]] count low mean high skew
   if {$clock eq $main_clock} {
-    set tail [format "%.3f %.3f %.3f %s" [lindex [spread $west] 2] $setup_wns $hold_wns $verdict]
+    set tail [format "%.3f %.3f %.3f %s" [lindex [spread $west] 2] $judged_setup_wns $judged_hold_wns $verdict]
   } else {
     set tail "- - - info"
   }
@@ -325,6 +339,10 @@ foreach clock [concat $main_clock [lsearch -all -inline -not [dict keys $arrival
 }
 foreach miss $misses {
   puts $rows "# $mode $corner: $miss"
+}
+if {[llength $uncaptured]} {
+  puts $rows [format "; %s %s: hold slack %.3f ns over every pin, with the D pins that shift never loads" \
+    $mode $corner $hold_wns]
 }
 close $rows
 file rename -force $out/$name.row.tmp $out/$name.row

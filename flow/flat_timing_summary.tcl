@@ -10,6 +10,7 @@ set row_pattern "^(\\S+) (\\S+) (clk_\\w+) (\[0-9\]+) ($number) ($number) ($numb
 set main {}
 set other {}
 set misses {}
+set notes {}
 set problems {}
 foreach mode $modes {
   foreach corner $corners {
@@ -25,6 +26,10 @@ foreach mode $modes {
     foreach line $lines {
       if {[string match "# *" $line]} {
         lappend misses [string range $line 2 end]
+        continue
+      }
+      if {[string match "; *" $line]} {
+        lappend notes [string range $line 2 end]
         continue
       }
       if {![regexp $row_pattern $line -> row_mode row_corner clock count low mean high skew west setup hold verdict]
@@ -55,6 +60,7 @@ set text "flat timing of tmrx and its channels, arrivals and slack in ns\n"
 if {$without_top_spef eq "1"} {
   append text "\nThe top's nets have no parasitics (NO_TOP_SPEF=1): these are estimates, not a result.\n"
 }
+append text "\nSlack in scan_shift is over the pins that shift loads.\n"
 append text "\n[format "%-11s %-8s %-9s %6s %7s %7s %7s %7s %7s %8s %8s  %s" \
   mode corner clock sinks min mean max skew west setup_wns hold_wns verdict]\n"
 foreach row $main {
@@ -66,6 +72,9 @@ if {[llength $other]} {
   foreach row $other {
     append text "[format "%-11s %-8s %-9s %6d %7.3f %7.3f %7.3f %7.3f" {*}$row]\n"
   }
+}
+foreach note $notes {
+  append text "\nfor information: $note"
 }
 foreach miss $misses {
   append text "\nmissed: $miss"
