@@ -356,7 +356,7 @@ ci:
 	$(MAKE) BUILD=$(CI_BUILD) CHANNEL_VIEW_STAGE=placed check early
 	signoff run signoff/tmrx_channel.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci-channel
 	signoff run signoff/tmrx.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci-top
-	$(MAKE) switch-test four-state antenna-strict-test
+	$(MAKE) switch-test four-state antenna-strict-test reset-crossings reset-crossings-test
 
 # ----------------------------------------------------------------------------
 # the project's own tests on RTL, and the whole sign-off
@@ -423,6 +423,39 @@ scan-shift:
 	$(MAKE) -C tests/scan_shift netlist NETLIST=$(abspath $(TOP))/final.v CHANNEL=$(abspath $(CHANNEL))/final.v \
 	  OUT=$(abspath $(BUILD))/scan_shift
 
+# Registers whose load a register decides that another domain's reset
+# clears between their edges (flow/reset_crossings.py), on the RTL of both
+# levels. In the channel the handover reset clears the core halves of the
+# apply and of the buffer ownership as it falls. A host reset also returns
+# CONTROL.ENABLE to 0, so the channel reset follows within three clk_core
+# edges and clears every register that they load, and the frames in both
+# buffers are discarded. Those loads are waived by name.
+.PHONY: reset-crossings reset-crossings-test
+RESET_CROSSINGS := python3 $(FLOW_DIR)/reset_crossings.py --cells $(LIB_SLOW) --macro-lib $(SRAM_SLOW) \
+  --blackbox $(SRAM) --static scan_mode,scan_en --domain clk_host:rst_host_n
+CHANNEL_RESET_WAIVER := cleared by the channel reset within three clk_core edges of a host reset
+reset-crossings:
+	status=0; \
+	$(RESET_CROSSINGS) --design design.json --blackbox tmrx_channel --domain clk_wb,clk_nb:rst_core_n \
+	  --domain clk_scan --out $(BUILD)/reset_crossings/tmrx || status=1; \
+	$(RESET_CROSSINGS) --design designs/tmrx_channel.json --domain clk_core:rst_core_n \
+	  --waive 'u_apply.config_core:$(CHANNEL_RESET_WAIVER)' --waive 'u_dsp.restart:$(CHANNEL_RESET_WAIVER)' \
+	  --waive 'u_writer.*:$(CHANNEL_RESET_WAIVER)' --out $(BUILD)/reset_crossings/tmrx_channel || status=1; \
+	exit $$status
+
+reset-crossings-test: OUT = $(BUILD)/reset_crossings_test
+reset-crossings-test:
+	rm -rf $(OUT)
+	if python3 $(FLOW_DIR)/reset_crossings.py --top reset_crossing_bad tests/cases/reset_crossing_bad.sv \
+	  --domain clk_a:rst_a_n --domain clk_b:rst_b_n --out $(OUT)/bad; then \
+	  echo "reset-crossings-test: the check passed reset_crossing_bad"; exit 1; fi
+	grep -q '^VIOLATION data_a <- toggle_seen (enable), reset rst_b_n' $(OUT)/bad/reset_crossings.txt \
+	  || { echo "reset-crossings-test: reset_crossing_bad failed without its violation"; exit 1; }
+	python3 $(FLOW_DIR)/reset_crossings.py --top reset_crossing_good tests/cases/reset_crossing_good.sv \
+	  --domain clk_a:rst_a_n --domain clk_b:rst_b_n --out $(OUT)/good \
+	  || { echo "reset-crossings-test: the check failed reset_crossing_good"; exit 1; }
+	@echo "reset-crossings-test: reset_crossing_bad failed on its load and reset_crossing_good passed"
+
 # Channel utilization, the plain routing channels between the top's
 # partitions and both levels' IR drops summed, each with the specification's
 # bound in percent or um. Every check runs, and any miss fails the target.
@@ -481,6 +514,6 @@ signoff: channel top
 	signoff run signoff/tmrx_channel.toml -D dir=$(CHANNEL) --record --out $(BUILD)/signoff/tmrx_channel
 	signoff run signoff/tmrx.toml -D top=$(TOP) -D channel=$(CHANNEL) --record --out $(BUILD)/signoff/tmrx
 	$(MAKE) switch-test four-state switch-test-netlist four-state-netlist switch-test-sdf scan-shift layout-targets flat-timing \
-	  antenna-strict-test antenna-strict
+	  flat-timing-test reset-crossings reset-crossings-test antenna-strict-test antenna-strict
 
 FORCE:

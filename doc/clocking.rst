@@ -336,10 +336,25 @@ top are listed below.
      - ``rst_core_n``
      - clk_host
      - Host part of the mux control, host side of both handshakes
+   * - ``u_reset_host_apply``
+     - ``rst_host_n``
+     - clk_core
+     - Core side of the apply
    * - ``u_reset_host_seen``
      - ``rst_host_n``
      - clk_core
-     - Core side of both handshakes
+     - Core side of the snapshot and its held data
+
+``u_reset_core_seen`` and ``u_reset_host_apply`` are two plain flip-flops
+(``tmrx_sync``), so the other side's reset is asserted and released at the
+second edge of their own clock. The handshake registers that they clear
+decide the load of registers outside that reset (``status_host``, the
+applied registers and ``reg_ack`` on clk_host, ``config_core`` and the
+lock detector under ``apply_taken`` on clk_core), and an assertion between
+two edges could tear such a load. ``u_reset_core_seen`` has no reset of its
+own and ``u_reset_host_apply`` is cleared by the core reset. The snapshot's
+core side may be cleared asynchronously, because its held data is cleared
+with it.
 
 The host part of the mux control takes the core reset and not the host
 reset. A host reset changes only CLOCK.SELECT, and the control takes that
@@ -367,8 +382,9 @@ switch was in progress.
 4.3 Minimum length
 ------------------
 
-Every register of the clocking logic, the crossings and the top control
-clears asynchronously, and the clock-gate latches, which have no reset,
+Every register of the clocking logic and the top control clears
+asynchronously, the host side of the crossings sees the core reset within
+two clk_host cycles (40 ns), and the clock-gate latches, which have no reset,
 close in the first low phase of their source after the enables fall. From
 any state, a reset of one clk_nb cycle (23.364 ns) therefore leaves the mux
 stopped with both latches closed, and the release sequence of section 4.2
@@ -447,7 +463,7 @@ after both of its resets have ended. The core side therefore loads the
 registers after every reset of either side, whatever the apply count was,
 and APPLY_PENDING is 0 while the core side is in reset, so no write waits on
 it. A host reset that meets a load can leave a mixed configuration on the
-core side for the few cycles until that apply of its own.
+core side until the apply that follows the reset.
 
 The ports of ``tmrx_config_apply`` are listed below. ``WIDTH`` sets the
 number of held bits and ``RESET_VALUE`` their value in a core reset.

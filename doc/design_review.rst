@@ -55,14 +55,16 @@ of each.
        the core side's configuration equals the registers. A write that
        meets an apply in flight is held until it is taken.
      - Bench runs ``reset_core`` and ``reset_host``, each after an odd and
-       an even number of applies
+       an even number of applies, and the reset-crossing check for a reset
+       that falls at the edge of an acknowledged write
    * - DR-5
      - The level steps from 0x0FFF to 0x1000 and per-bit synchronizers
        capture 0x1FFF, a value never produced.
      - serious
      - Every multi-bit status word crosses as held data on a synchronized
        toggle.
-     - Bench run ``poll``
+     - Bench run ``poll``, and the reset-crossing check for a core reset
+       that falls at the edge of a snapshot load
    * - DR-6
      - Three micro-rotations per stage need 6.95 to 8.5 ns against 7.407 ns.
      - serious
@@ -137,7 +139,9 @@ both levels, and from the sign-off of both levels in run r31.
        seeds, with random host resets).
    * - DR-3, DR-4, DR-5
      - Covered. The bench runs pass on RTL, and on both levels' netlists
-       in their sign-off (gatesim).
+       in their sign-off (gatesim). The reset-crossing check passes on the
+       RTL of both levels, with the channel's loads under its handover
+       reset waived by name.
    * - DR-6, DR-10
      - Covered. The top meets setup in sign-off at every corner
        (+0.285 ns), with the lock detector's prefix adders mapped on their

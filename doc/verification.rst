@@ -349,7 +349,16 @@ The items below are not checked by the testbench.
 - The round-robin order of the first four frames after a long stall, since
   the arbiter may have granted them before every channel had a frame.
 - The outcome of a host reset that meets an apply in flight, which the
-  Clocking document allows to leave a mixed configuration for a few cycles.
+  Clocking document allows to leave a mixed configuration until the apply
+  that follows the reset.
+- A reset that falls near a clock edge, since the RTL runs have no delays.
+  The reset-crossing check (``make reset-crossings``,
+  ``flow/reset_crossings.py``) reads the RTL of both levels instead. It
+  fails on any register whose data or enable a register on the same clock
+  decides that a reset of another domain clears asynchronously, unless
+  that reset clears the loaded register too. Its own cases
+  (``make reset-crossings-test``) hold one such load, which it must fail,
+  and the same load behind a two-flop synchronizer, which it must pass.
 - The counters across a reset of one side alone, which the final checks of
   ``reset_core`` and ``reset_host`` leave out.
 - Random register values at power-up in RTL simulation. A channel's

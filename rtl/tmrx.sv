@@ -50,6 +50,7 @@ module tmrx (
   logic                    rst_host_sync_n;
   logic                    rst_core_seen_n;
   logic                    rst_host_seen_n;
+  logic                    rst_host_apply_n;
 
   logic                    clock_select_next;
   logic                    clock_switching;
@@ -165,13 +166,38 @@ module tmrx (
     .rst_sync_n (rst_host_sync_n)
   );
 
-  // each side of a crossing also sees the other side's reset
-  tmrx_reset_sync u_reset_core_seen (
-    .clk        (clk_host_pin),
-    .rst_n      (rst_core_n),
-    .scan_mode  (scan_mode),
-    .rst_sync_n (rst_core_seen_n)
+  // Each side of a crossing also sees the other side's reset. The host side
+  // sees the core reset through two flops on clk_host, so that it falls and
+  // rises at clk_host edges and never changes the handshake flops under a
+  // load that they decide (status_host, reg_ack and the applied registers).
+  // The flops have no reset of their own: the host part of the mux control
+  // must not see the host reset (section 4.1 of the Clocking document), and
+  // rst_core_n reaches them within two clk_host edges.
+  logic core_released_host;
+
+  tmrx_sync u_reset_core_seen (
+    .clk   (clk_host_pin),
+    .rst_n (1'b1),
+    .d     (rst_core_n),
+    .q     (core_released_host)
   );
+
+  assign rst_core_seen_n = core_released_host || scan_mode;
+
+  // The core half of the apply sees the host reset through two flops on
+  // clk_core in the core reset, so that apply_taken and the load of
+  // config_core change only at clk_core edges. The snapshot's core half
+  // and its held data are cleared together by the host reset as it falls.
+  logic host_released_core;
+
+  tmrx_sync u_reset_host_apply (
+    .clk   (clk_core),
+    .rst_n (rst_core_sync_n),
+    .d     (rst_host_n),
+    .q     (host_released_core)
+  );
+
+  assign rst_host_apply_n = host_released_core || scan_mode;
 
   tmrx_reset_sync u_reset_host_seen (
     .clk        (clk_core),
@@ -276,7 +302,7 @@ module tmrx (
     .apply_pending   (apply_pending),
     .clk_core        (clk_core),
     .rst_core_n      (rst_core_sync_n),
-    .rst_host_seen_n (rst_host_seen_n),
+    .rst_host_seen_n (rst_host_apply_n),
     .config_core     (config_core),
     .apply_taken     (apply_taken)
   );

@@ -111,9 +111,10 @@ reason = "raw core reset into its synchronizers on clk_wb, clk_nb and clk_core, 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_host_n"]
-to     = ["u_reset_host.stage_1", "u_reset_host.stage_2", "u_reset_host_seen.stage_1", "u_reset_host_seen.stage_2"]
+to     = ["u_reset_host.stage_1", "u_reset_host.stage_2", "u_reset_host_seen.stage_1", "u_reset_host_seen.stage_2",
+          "u_reset_host_apply.stage_1"]
 modes  = ["wideband", "narrowband"]
-reason = "raw host reset into its synchronizers on clk_host and, as seen by the core side, on clk_core"
+reason = "raw host reset into its synchronizers on clk_host and, as seen by the core side, on clk_core (the apply's first stage takes it on D)"
 
 # ----------------------------------------------------------------------------
 # decks
