@@ -47,6 +47,12 @@ CHANNEL_VIEW_ODB := $(CHANNEL)/$(CHANNEL_VIEW_STAGE).odb
 # estimates), whose clk_core mean the top's tree counts at the channel pins
 CHANNEL_CLOCKS   := $(CHANNEL)/reports/$(if $(filter final,$(CHANNEL_VIEW_STAGE)),final,cts)_clocks.txt
 
+# the top's own views, written from its final database
+TOP_LEF          := $(TOP)/tmrx.lef
+TOP_LIB          := $(TOP)/tmrx_slow.lib
+TOP_LIB_TYP      := $(TOP)/tmrx_typical.lib
+TOP_LIB_FAST     := $(TOP)/tmrx_fast.lib
+
 QT_QPA_PLATFORM := offscreen
 export QT_QPA_PLATFORM PLACE_DENSITY REPAIR_TIMING THREADS FLOW_DIR TECH_LEF CELL_LEF LIB_SLOW LIB_FAST FLOW_HOME \
   CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_DISTANCE SETUP_MARGIN HOLD_MARGIN ROUTE_ITERATIONS GRT_CONGESTION_LIMIT GRT_REPAIR
@@ -75,7 +81,7 @@ TOP_SDC     := $(filter-out $(CHANNEL_SDC),$(wildcard constraints/tmrx_*.sdc))
         check early clean FORCE
 all: channel top
 channel: channel-gds channel-views
-top: top-gds
+top: top-gds top-views
 
 # ----------------------------------------------------------------------------
 # channel
@@ -212,6 +218,7 @@ top-route:     $(TOP)/routed.odb
 top-eco:       $(TOP)/eco.odb
 top-fill:      $(TOP)/final.odb
 top-gds:       $(TOP)/final.gds
+top-views:     $(TOP_LIB)
 
 $(TOP)/synth.stamp: FORCE
 	@$(STAMP) $@ $(TOP_RTL) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script $(LIB_SLOW) $(SRAM_SLOW) '$(top-env)'
@@ -316,6 +323,22 @@ $(TOP)/final.gds: $(TOP)/gds.stamp
 	  -rd map=$(LAYER_MAP) -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(CHANNEL_LEF)" \
 	  -rd gds="$(CELL_GDS) $(SRAM_GDS) $(CHANNEL)/final.gds" \
 	  >$(TOP)/gds.log 2>&1 || { tail $(TOP)/gds.log; exit 1; }
+
+# the same views of the top as of the channel, one session for each corner
+$(TOP)/abstract.stamp: FORCE | $(TOP)/final.odb
+	@$(STAMP) $@ $(TOP)/final.odb $(CHANNEL_LIB) $(CHANNEL_LIB_FAST) $(CHANNEL)/tmrx_channel_typical.lib \
+	  $(FLOW_DIR)/open.tcl $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/timing.tcl $(TOP_SDC)
+$(TOP_LIB) $(TOP_LEF) $(TOP_LIB_TYP) $(TOP_LIB_FAST) &: $(TOP)/abstract.stamp
+	for corner in typical fast slow; do \
+	  case $$corner in \
+	    typical) libs="$(LIB_TYP) $(SRAM_TYP) $(CHANNEL)/tmrx_channel_typical.lib" ;; \
+	    fast)    libs="$(LIB_FAST) $(SRAM_FAST) $(CHANNEL_LIB_FAST)" ;; \
+	    slow)    libs="$(LIB_SLOW) $(SRAM_SLOW) $(CHANNEL_LIB)" ;; \
+	  esac; \
+	  $(top-env) START_ODB=$(TOP)/final.odb SDC=constraints/tmrx_wideband.sdc \
+	    VIEW_CORNER=$$corner VIEW_LIBS="$$libs" \
+	    $(OPENROAD) -log $(TOP)/abstract_$$corner.log $(FLOW_DIR)/abstract.tcl; \
+	done
 
 # ----------------------------------------------------------------------------
 # checks of the placed levels against the floorplan, scan and constraints
