@@ -100,7 +100,7 @@
       "+test=poll +seed=9",
       "+test=stalls +seed=10",
       "+test=narrowloop,rate,scan_clock,low_gain +seed=11,17,18,19",
-      "+test=meet,apply_after_reset,disable_midframe,length_change +seed=12,13,14,15"
+      "+test=meet,apply_after_reset,disable_midframe,length_change,lock_apply +seed=12,13,14,15,21"
     ]
   },
   "spec": "doc/specification.rst",

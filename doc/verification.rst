@@ -275,6 +275,15 @@ run times are the processor seconds of the RTL runs under ``signoff``.
        length they were written with, and the next frame at the new one.
      -
      -
+   * - ``lock_apply``
+     - Loop open and the sample (0, 6000) at every clk_wb edge, so that
+       every phase error is 16,384. A one-sample window is applied, then
+       the longest (WINDOW 15) under the same samples. Twenty reads after
+       the second apply, well within its first window, must give
+       PHASE_ERROR 16,384, LEVEL 9,880 and LOCK 0, the results of the
+       one-sample window (Carrier Loop document, section 9).
+     -
+     -
 
 Within a guard no edge of clk_core reaches the ports, so the end of a
 switch is found from the first sample taken after it. That sample is at
@@ -290,8 +299,8 @@ left to the clock switch test.
 Sign-off takes twelve runs at most, so ``west_follow`` and ``lockstep`` run
 in one simulation after ``switch``, ``rate``, ``scan_clock`` and
 ``low_gain`` after ``narrowloop``, and ``apply_after_reset``,
-``disable_midframe`` and ``length_change`` after ``meet``, each from both
-resets and with its own seed. Under sign-off the twelve simulations took
+``disable_midframe``, ``length_change`` and ``lock_apply`` after ``meet``,
+each from both resets and with its own seed. Under sign-off the twelve simulations took
 40.6 s of CPU together, just over the 40 s above which sign-off notes that
 gatesim and mutants slow down.
 

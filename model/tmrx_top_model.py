@@ -194,7 +194,7 @@ class TmrxDemod:
         level = self.level
         phase_error_mean = self.phase_error_mean
         lock = self.lock
-        if self.window_done:
+        if self.window_done and not apply_taken:
             level = (self.level_total >> self.lock_window) & MASK16
             phase_error_mean = (self.error_total >> self.lock_window) & MASK16
             lock = int(phase_error_mean < self.lock_threshold)

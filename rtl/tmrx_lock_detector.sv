@@ -101,7 +101,8 @@ module tmrx_lock_detector (
     end
   end
 
-  // stage 12, results
+  // stage 12, results. A total waiting at the edge that sees apply_taken
+  // belongs to the configuration before the apply and is discarded.
   assign level_shifted = 16'(level_total >> lock_window);
   assign error_shifted = 16'(error_total >> lock_window);
 
@@ -110,7 +111,7 @@ module tmrx_lock_detector (
       level            <= '0;
       phase_error_mean <= '0;
       lock             <= 1'b0;
-    end else if (window_done) begin
+    end else if (window_done && !apply_taken) begin
       level            <= level_shifted;
       phase_error_mean <= error_shifted;
       lock             <= error_shifted < lock_threshold;

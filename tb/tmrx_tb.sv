@@ -2732,6 +2732,62 @@ module tmrx_tb;
   endtask
 
   // ==========================================================================
+  // Lock detector results across an apply
+  // ==========================================================================
+
+  // A sample of dc_i 0 and dc_q 6000 is a quarter turn, so every |e| is
+  // 16,384 and the CORDIC magnitude 9,880 (6,000 times the gain of 1.647).
+  localparam logic [31:0] QUARTER_TURN_ERROR = 32'd16384;
+  localparam logic [31:0] QUARTER_TURN_LEVEL = 32'd9880;
+  localparam int          LONGEST_WINDOW     = 32768;
+
+  task automatic run_lock_apply();
+    longint apply_edge;
+    longint samples;
+    power_on_reset();
+
+    // loop open, a sample at every edge
+    word_base = 32'h0;
+    word_mode = WORDS_BASE;
+    constant_i = 14'd0;
+    constant_q = 14'd6000;
+    constant_gaps = 0;
+    stim_mode = STIM_CONSTANT;
+
+    // one-sample window
+    reg_write_word(TOP_CONTROL, 32'h0);
+    reg_write_word(TOP_LOCK_CONFIG, 32'h10000000);
+    reg_write_word(TOP_APPLY, 32'h1);
+    wait_applied(1'b1, 4'b0000, "one-sample window");
+    #(2000.0);
+    reg_expect(TOP_PHASE_ERROR, QUARTER_TURN_ERROR, "one-sample window");
+    reg_expect(TOP_LEVEL, QUARTER_TURN_LEVEL, "one-sample window");
+    reg_expect(TOP_STATUS, 32'h0, "one-sample window");
+
+    // Apply the longest window under the same samples. Its first total is
+    // 32,768 samples away, so every read until then must give the results of
+    // the one-sample window and never a total shifted by the new WINDOW.
+    reg_write_word(TOP_LOCK_CONFIG, 32'h1000000F);
+    apply_edge = core_edges;
+    reg_write_word(TOP_APPLY, 32'h1);
+    wait_applied(1'b1, 4'b0000, "longest window");
+    for (int read = 0; read < 20; read++) begin
+      reg_expect(TOP_PHASE_ERROR, QUARTER_TURN_ERROR, $sformatf("read %0d after the apply of the longest window", read));
+      reg_expect(TOP_STATUS, 32'h0, $sformatf("read %0d after the apply of the longest window", read));
+    end
+    reg_expect(TOP_LEVEL, QUARTER_TURN_LEVEL, "after the apply of the longest window");
+
+    // every edge carries a sample, so edges bound the samples since the apply
+    samples = core_edges - apply_edge;
+    note($sformatf("%0d samples from the apply to the last read, window %0d", samples, LONGEST_WINDOW));
+    if (samples >= LONGEST_WINDOW) fail($sformatf("%0d samples from the apply to the last read, a whole window", samples));
+
+    stim_mode = STIM_IDLE;
+    wait_drained();
+    word_mode = WORDS_FREE;
+  endtask
+
+  // ==========================================================================
   // Frames of the long-frame stimulus, of any length
   // ==========================================================================
 
@@ -3172,6 +3228,8 @@ module tmrx_tb;
     poll_running = 1'b0;
     poll_reads = 0;
     longest_after_reset = 0;
+    constant_i = '0;
+    constant_q = '0;
     constant_gaps = 0;
     following = 1'b0;
     resync_left = -1;
@@ -3209,6 +3267,7 @@ module tmrx_tb;
       "scan_clock":        run_scan_clock();
       "low_gain":          run_case("low_gain", 1'b0);
       "lockstep":          run_lockstep();
+      "lock_apply":        run_lock_apply();
       default:             fail($sformatf("no test named %s", name));
     endcase
   endtask

@@ -20,6 +20,7 @@ module tmrx_demod_unit_tb;
   logic [3:0]  lock_window;
   logic [15:0] lock_threshold;
   logic        apply_taken;
+  logic        switch_guard = 1'b0;
   logic [15:0] bb_data;
   logic        bb_valid;
   logic        lock;
