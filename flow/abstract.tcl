@@ -9,24 +9,34 @@ source $::env(FLOW_DIR)/timing.tcl
 set routed [expr {[file rootname [file tail $::env(START_ODB)]] eq "final"}]
 set ::clock_tree_built $routed
 set ::tmrx_view 1
-read_sdc $::env(SDC)
+
+# The timing model takes arcs only from clocks at ports, and the top's west
+# ports and even scan chains are timed on clk_core, which its constraints
+# generate inside. The top's view therefore times them from clk_wb, the
+# source that clk_core carries in wideband, the mode of every view. Its
+# constraints are read as before the tree, since a port delay counted from
+# a clock pin cannot be replaced, and its clocks are propagated after.
+if {$level eq "tmrx"} {
+  set ::clock_tree_built 0
+  read_sdc $::env(SDC)
+  set core_inputs  [get_ports {dc_i* dc_q* dc_valid scan_in[0] scan_in[2] scan_in[4] scan_in[6] scan_in[8]}]
+  set core_outputs [get_ports {dc_freq* dc_source scan_out[0] scan_out[2] scan_out[4] scan_out[6] scan_out[8]}]
+  unset_input_delay $core_inputs
+  unset_output_delay $core_outputs
+  delete_generated_clock [get_clocks clk_core]
+  set_input_delay  0 -clock clk_wb $core_inputs
+  set_output_delay 0 -clock clk_wb $core_outputs
+  if {$routed} {
+    set_propagated_clock [all_clocks]
+  }
+} else {
+  read_sdc $::env(SDC)
+}
 
 # Each level bounds its raw resets itself. Its view carries no check on them,
 # because a parent, which has no clock on those pins, would count such a
 # check as an unconstrained endpoint.
 set_false_path -from [get_ports {rst_core_n rst_host_n}]
-
-# The timing model takes arcs only from clocks at ports, and the top's west
-# ports and even scan chains are timed on clk_core, which its constraints
-# generate inside. The top's view therefore times them from clk_wb, the
-# source that clk_core carries in wideband, the mode of every view.
-if {$level eq "tmrx"} {
-  delete_generated_clock [get_clocks clk_core]
-  set core_inputs  [get_ports {dc_i* dc_q* dc_valid scan_in[0] scan_in[2] scan_in[4] scan_in[6] scan_in[8]}]
-  set core_outputs [get_ports {dc_freq* dc_source scan_out[0] scan_out[2] scan_out[4] scan_out[6] scan_out[8]}]
-  set_input_delay  0 -clock clk_wb $core_inputs
-  set_output_delay 0 -clock clk_wb $core_outputs
-}
 
 # extracted wires once routed, estimates before
 if {$routed} {
