@@ -558,6 +558,13 @@ set antennas [check_antennas -report_file $reports/eco_antennas.txt]
 if {$congested && $antennas > 0} {
   puts "eco $mode: global route congested, antenna rounds on routes that allow it"
 }
+# After -end_incremental -allow_congestion the router writes its congestion
+# report to a file of garbage name in the working folder, whether a file is
+# named or not (runs r31 and r32), so the rounds run in the reports folder.
+set reports [file normalize $reports]
+set ::eco_marker_report [file normalize $::eco_marker_report]
+set flow_folder [pwd]
+cd $reports
 for {set round 1} {$round <= $eco_antenna_rounds && $antennas > 0} {incr round} {
   remove_fillers
   # one iteration, since the detailed routes do not change until routed
@@ -567,16 +574,13 @@ for {set round 1} {$round <= $eco_antenna_rounds && $antennas > 0} {incr round} 
   global_route -start_incremental
   guard_fanout ${mode}_antenna$round 8
   detailed_placement
-  # With -allow_congestion and no report file named, the router wrote the
-  # congestion report to a file of garbage name in the working folder
-  # (run r31), so the file is named.
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $reports/eco_congestion_antenna$round.rpt
+  global_route -end_incremental -allow_congestion
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   eco_route _antenna$round
   set antennas [check_antennas -report_file $reports/eco_antennas.txt]
 }
+cd $flow_folder
 check_placement -verbose
 
 set markers 0
