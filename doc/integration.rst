@@ -8,8 +8,10 @@ Morioka-TMRX Integration Notes
 Morioka-TMRX is delivered as one hardened block, ``tmrx``, with four copies
 of the hardened channel ``tmrx_channel`` inside. The hand-off views are the
 GDS, LEF, Liberty for the slow, typical and fast corners, the netlist, SPEF
-and one SDC per mode for each level. The block needs VDD and VSS on TopMetal2
-straps at its top level and no other supply.
+and one SDC per mode for each level. The top's Liberty is of wideband and
+times the west ports from clk_wb, because its clk_core is generated inside.
+The block needs VDD and VSS on TopMetal2 straps at its top level and no
+other supply.
 
 2. West Neighbour
 =================
@@ -32,8 +34,8 @@ target is given below.
    * - Output delay budget of ``dc_freq``, ``dc_freq_valid``, ``dc_source``
      - 65% of the selected source period
 
-The routed block of run r16 measures a mean arrival of 4.506 ns at the
-west-port registers in wideband and 4.472 ns in narrowband, at the slow
+The routed block of run r32 measures a mean arrival of 4.622 ns at the
+west-port registers in wideband and 4.602 ns in narrowband, at the slow
 corner, from the project's flat timing of both levels.
 
 The neighbour drives samples from its last adder and applies a frequency word

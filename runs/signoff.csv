@@ -2,19 +2,19 @@ name,figure,value
 tmrx,bench_cycles,63952
 tmrx,bench_loop_latency_cycles,12
 tmrx,bench_samples_per_cycle,1
-tmrx,cell_area_um2,335662
+tmrx,cell_area_um2,336889
 tmrx,core_area_um2,6.85832e+06
 tmrx,die_area_um2,6.85915e+06
 tmrx,excepted_endpoints,896
 tmrx,exceptions,25
-tmrx,hold_slack_ns,0.083495
+tmrx,hold_slack_ns,0.085074
 tmrx,max_delays_ns,90.771
 tmrx,period_ns,7.407
-tmrx,power_mw,103.507
-tmrx,setup_slack_ns,0.284535
-tmrx,synth_cells,22428
-tmrx,timed_endpoints,15492
-tmrx,wire_length_um,1.52257e+06
+tmrx,power_mw,103.756
+tmrx,setup_slack_ns,0.032997
+tmrx,synth_cells,22475
+tmrx,timed_endpoints,15505
+tmrx,wire_length_um,1.56283e+06
 tmrx_channel,bench_cycles,63952
 tmrx_channel,bench_loop_latency_cycles,12
 tmrx_channel,bench_samples_per_cycle,1
