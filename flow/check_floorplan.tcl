@@ -50,9 +50,23 @@ if {[info exists ::env(MODE)]} {
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints
   set text [string trim [sta::redirect_string_end]]
-  set count 0
-  regexp {There are (\d+) unconstrained endpoints} $text -> count
-  result [expr {$count == 0}] "sdc/$::env(MODE)/endpoints" "$count unconstrained endpoints"
+  set listed 0
+  regexp {There are (\d+) unconstrained endpoints} $text -> listed
+
+  # check_setup lists the first stages of the reset synchronizers that take
+  # a raw reset on D, although the raw resets' set_max_delay bounds them.
+  # An endpoint with such a path is not counted.
+  set unconstrained {}
+  foreach line [lrange [split $text \n] 1 end] {
+    set pin [get_pins -quiet [string trim $line]]
+    if {![llength $pin] || ![llength [find_timing_paths -to $pin -path_delay max]]} {
+      lappend unconstrained [string trim $line]
+    }
+  }
+  set bounded [expr {$listed - [llength $unconstrained]}]
+  result [expr {![llength $unconstrained]}] "sdc/$::env(MODE)/endpoints" \
+    "[llength $unconstrained] unconstrained endpoints, $bounded more bounded by set_max_delay only\
+    [join [lrange $unconstrained 0 4] ", "]"
   exit [expr {$failed ? 1 : 0}]
 }
 
