@@ -66,3 +66,7 @@ r32_reset_crossings_and_lock_apply,tmrx_channel,gds,68e4559,0.167,,0.049,0,0,387
 r32_reset_crossings_and_lock_apply,tmrx_channel,signoff,68e4559,0.410,,0.040,,,,
 r32_reset_crossings_and_lock_apply,tmrx,gds,68e4559,-0.056,,0.098,0,0,336889,25556
 r32_reset_crossings_and_lock_apply,tmrx,signoff,68e4559,0.033,,0.085,,,,
+r33_release_from_clean,tmrx_channel,gds,68e4559,0.167,,0.049,0,0,387603,21885
+r33_release_from_clean,tmrx_channel,signoff,68e4559,0.410,,0.040,,,,
+r33_release_from_clean,tmrx,gds,68e4559,-0.056,,0.098,0,0,336889,25556
+r33_release_from_clean,tmrx,signoff,68e4559,0.033,,0.085,,,,

@@ -38,12 +38,14 @@ run `lock_apply`).
 Both levels are signed off: `signoff run` gives SIGNOFF PASS on
 `tmrx_channel` and on `tmrx`, in wideband, narrowband and scan_shift, on
 the layouts of run r32 (`runs/r32_reset_crossings_and_lock_apply.rst`),
-which `make signoff` at commit 68e4559 found up to date in its build
-folder and signed off, and which also pass the project's own checks. That
-build was filled in steps while the flow was mended (the record says
-how). No pending row is left, so `signoff/pending` is
-absent. The table gives the specification's targets against the figures
-of r32.
+which also pass the project's own checks. Its build was filled in steps
+while the flow was mended. Run r33 (`runs/r33_release_from_clean.rst`),
+`make signoff` from an empty `build/` in a fresh clone of commit 68e4559,
+rebuilt both levels byte for byte (the GDS apart from their dates) and
+gave the same verdicts and figures. Commits since 68e4559 change the
+ECO's working folder, the floorplan check and documents only. No pending
+row is left, so `signoff/pending` is absent. The table gives the
+specification's targets against the figures of r32.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
@@ -165,16 +167,17 @@ The test command, which CI runs, is
     make ci
 
 It passed at commit 4829f50 in 32 minutes, from a fresh clone with an
-empty HOME (at 747d95f in 30 minutes, and in 19 minutes alone at
+empty HOME, and `.ci/run` passed at 688bd8e in 20 minutes in a fresh
+clone with an empty HOME beside run r33 (in 19 minutes alone at
 0b6a61e). It places both levels, checks them against the floorplan and
 scan targets, runs the early sign-off of both levels, the testbench,
 coverage and mutants under `signoff`, the clock switch test and the
 four-state check on RTL, the reset-crossing check on RTL, and the own
 test cases of the antenna and reset-crossing checks. `make
-signoff` at commit f308af7, with an empty `build/`, gave both levels
-SIGNOFF PASS (run r31, `runs/r31_release_from_clean.rst`) in 3 h 16 min
-beside other runs, and alone, from a fresh clone of commit 756a5dd, in
-1 h 13 min (run r26). Other targets:
+signoff` from an empty `build/` gave both levels SIGNOFF PASS at commit
+68e4559 in 1 h 42 min beside other runs (run r33), at f308af7 in 3 h 16 min
+(run r31), and alone, from a fresh clone of commit 756a5dd, in 1 h 13 min
+(run r26). Other targets:
 
 | Target | Result |
 |---|---|
