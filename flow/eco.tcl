@@ -560,7 +560,7 @@ if {$congested && $antennas > 0} {
 }
 # After -end_incremental -allow_congestion the router writes its congestion
 # report to a file of garbage name in the working folder, whether a file is
-# named or not (runs r31 and r32), so the rounds run in the reports folder.
+# named or not, so the rounds run in the reports folder.
 set reports [file normalize $reports]
 set ::eco_marker_report [file normalize $::eco_marker_report]
 set flow_folder [pwd]

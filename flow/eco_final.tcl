@@ -98,10 +98,9 @@ puts "eco_final: $buffered lockup latches of long nets buffered"
 repair_design -slew_margin 10 -cap_margin 10
 
 # Paths from the west inputs are left out of this hold repair. Their
-# registers' D pins are never loaded in shift, and the ECO's repair has
-# already padded them past sign-off's hold there, while their wideband setup
-# has no room for more: in run r32 a delay cell from this repair on dc_valid
-# gave -0.439 ns into u_demod.port_valid at sign-off.
+# registers' D pins are never loaded in shift and the ECO's repair has
+# already padded them for sign-off there, while one more delay cell costs
+# more wideband setup than those paths have.
 if {[info exists ::env(ECO_FINAL_HOLD_MARGIN)]} {
   set_false_path -hold -from [get_ports {dc_i* dc_q* dc_valid}]
   repair_timing -hold -hold_margin $::env(ECO_FINAL_HOLD_MARGIN) -max_buffer_percent 5
