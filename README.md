@@ -43,9 +43,9 @@ while the flow was mended. Run r33 (`runs/r33_release_from_clean.rst`),
 `make signoff` from an empty `build/` in a fresh clone of commit 68e4559,
 rebuilt both levels byte for byte (the GDS apart from their dates) and
 gave the same verdicts and figures. Commits since 68e4559 change the
-ECO's working folder, the floorplan check, comments and documents only. No pending
-row is left, so `signoff/pending` is absent. The table gives the
-specification's targets against the figures of r32.
+ECO's working folder, the floorplan check, comments and documents only.
+No pending row is left, so `signoff/pending` is absent. The table gives
+the specification's targets against the figures of r32.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
