@@ -460,9 +460,10 @@ can load it.
 Both toggles are cleared while either side is in reset, as each side sees
 both resets, and the host side toggles once by itself in the first cycle
 after both of its resets have ended. The core side therefore loads the
-registers after every reset of either side, whatever the apply count was,
-and APPLY_PENDING is 0 while the core side is in reset, so no write waits on
-it. A host reset that meets a load can leave a mixed configuration on the
+registers after every reset of either side, whatever the apply count was.
+APPLY_PENDING falls by the second clk_host edge after rst_core_n falls and
+is 0 until the core side leaves reset, so no write waits on it longer. A
+host reset that meets a load can leave a mixed configuration on the
 core side until the apply that follows the reset.
 
 The ports of ``tmrx_config_apply`` are listed below. ``WIDTH`` sets the

@@ -406,8 +406,9 @@ below.
      - Outcome
    * - Register write while an apply of the same level is in flight
      - The write is held (no ``reg_ack``) until the core side has taken the
-       apply, then completes. It is not held while the core side is in
-       reset, because the host side applies again when that reset ends.
+       apply, then completes. Once rst_core_n has fallen it is held until
+       the second clk_host edge at most, because the host side applies
+       again when that reset ends.
    * - Two applies back to back
      - The second write to APPLY is held until the first is taken, so the
        core side sees each apply once.
