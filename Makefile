@@ -379,14 +379,19 @@ ci:
 	$(MAKE) BUILD=$(CI_BUILD) CHANNEL_VIEW_STAGE=placed check early
 	signoff run signoff/tmrx_channel.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci-channel
 	signoff run signoff/tmrx.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci-top
-	$(MAKE) switch-test four-state antenna-strict-test reset-crossings reset-crossings-test
+	$(MAKE) switch-test four-state antenna-strict-test reset-crossings reset-crossings-test reset-race
 
 # ----------------------------------------------------------------------------
 # the project's own tests on RTL, and the whole sign-off
 # ----------------------------------------------------------------------------
-.PHONY: switch-test four-state scan-shift signoff
+.PHONY: switch-test four-state scan-shift signoff reset-race
 switch-test:
 	$(MAKE) -C tests/clock_switch rtl OUT=$(abspath $(BUILD))/clock_switch
+
+# the status snapshot and the buffer ownership against a core reset near
+# the last clk_core edge, in Icarus with delays
+reset-race:
+	$(MAKE) -C tests/reset_race OUT=$(abspath $(BUILD))/reset_race
 
 four-state:
 	$(MAKE) -C tests/four_state rtl OUT=$(abspath $(BUILD))/four_state
@@ -441,29 +446,64 @@ clock-sinks:
 	  $(OPENROAD) $(FLOW_DIR)/clock_sinks.tcl >$(CHANNEL)/clock_sinks.log 2>&1 || { tail $(CHANNEL)/clock_sinks.log; exit 1; }
 	grep -v '^\[' $(CHANNEL)/clock_sinks.log | sed -n '/^latest/,$$p' | head -12
 
+# From the fall of rst_core_n at the port: the latest arrival at the flop
+# through which the host side sees the core reset against the earliest at
+# the snapshot's held register through a status register's clear, on both
+# levels, and in the channel the latest arrival at the buffer ownership's
+# load through its gate against the earliest through the frame writer's
+# registers; routed layouts at slow and fast (flow/reset_order.tcl). A
+# report, not a check.
+.PHONY: reset-order
+reset-order:
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(LIB_SLOW) $(SRAM_SLOW)"; else libs="$(LIB_FAST) $(SRAM_FAST)"; fi; \
+	  $(channel-env) VIEW_LIBS="$$libs" START_ODB=$(CHANNEL)/final.odb SPEF=$(CHANNEL)/final_$$corner.spef \
+	    OUT=$(CHANNEL)/reports/final_reset_order_$$corner.txt \
+	    $(OPENROAD) $(FLOW_DIR)/reset_order.tcl >$(CHANNEL)/reset_order_$$corner.log 2>&1 \
+	    || { tail $(CHANNEL)/reset_order_$$corner.log; exit 1; }; \
+	  if [ $$corner = slow ]; then libs="$$libs $(CHANNEL_LIB)"; else libs="$$libs $(CHANNEL_LIB_FAST)"; fi; \
+	  $(top-env) VIEW_LIBS="$$libs" START_ODB=$(TOP)/final.odb SPEF=$(TOP)/final_$$corner.spef \
+	    OUT=$(TOP)/reports/final_reset_order_$$corner.txt \
+	    $(OPENROAD) $(FLOW_DIR)/reset_order.tcl >$(TOP)/reset_order_$$corner.log 2>&1 \
+	    || { tail $(TOP)/reset_order_$$corner.log; exit 1; }; \
+	  echo "$$corner:"; grep -hv '^\[' $(CHANNEL)/reset_order_$$corner.log $(TOP)/reset_order_$$corner.log \
+	    | grep -E '^(snapshot|ownership)'; \
+	done
+
 # every chain flushed on the final netlists of both levels
 scan-shift:
 	$(MAKE) -C tests/scan_shift netlist NETLIST=$(abspath $(TOP))/final.v CHANNEL=$(abspath $(CHANNEL))/final.v \
 	  OUT=$(abspath $(BUILD))/scan_shift
 
-# Registers whose load a register decides that another domain's reset
-# clears between their edges (flow/reset_crossings.py), on the RTL of both
-# levels. In the channel the handover reset clears the core halves of the
+# Registers whose load or data a register decides that a reset clears
+# between their edges while it leaves them alone (flow/reset_crossings.py),
+# on the RTL of both levels; a load that the reset turns off is listed as
+# gated. In the channel the handover reset clears the core halves of the
 # apply and of the buffer ownership as it falls. A host reset also returns
 # CONTROL.ENABLE to 0, so the channel reset follows within three clk_core
 # edges and clears every register that they load, and the frames in both
-# buffers are discarded. Those loads are waived by name.
+# buffers are discarded. Those loads are waived by name, and so are two
+# registers whose value from such an edge is never used as a mix:
+# select_taken takes one bit, only while the mux control is settled, and a
+# host reset leaves CLOCK.SELECT at its old value or 0, both of them
+# selects, of which 0 is taken at the next settled edge; read_select chooses
+# the SRAM of the word read one clk_host cycle before, and the host reset
+# clears in_flight, so no word is taken before a new read loads it again.
 .PHONY: reset-crossings reset-crossings-test
 RESET_CROSSINGS := python3 $(FLOW_DIR)/reset_crossings.py --cells $(LIB_SLOW) --macro-lib $(SRAM_SLOW) \
   --blackbox $(SRAM) --static scan_mode,scan_en --domain clk_host:rst_host_n
 CHANNEL_RESET_WAIVER := cleared by the channel reset within three clk_core edges of a host reset
+SELECT_WAIVER := one bit taken while settled; CLOCK.SELECT is a select before and after a host reset
+READ_SELECT_WAIVER := used only for the word read one cycle before; the host reset clears in_flight
 reset-crossings:
 	status=0; \
 	$(RESET_CROSSINGS) --design design.json --blackbox tmrx_channel --domain clk_wb,clk_nb:rst_core_n \
-	  --domain clk_scan --out $(BUILD)/reset_crossings/tmrx || status=1; \
+	  --domain clk_scan --waive 'u_clock_switch.select_taken:$(SELECT_WAIVER)' \
+	  --out $(BUILD)/reset_crossings/tmrx || status=1; \
 	$(RESET_CROSSINGS) --design designs/tmrx_channel.json --domain clk_core:rst_core_n \
 	  --waive 'u_apply.config_core:$(CHANNEL_RESET_WAIVER)' --waive 'u_dsp.restart:$(CHANNEL_RESET_WAIVER)' \
-	  --waive 'u_writer.*:$(CHANNEL_RESET_WAIVER)' --out $(BUILD)/reset_crossings/tmrx_channel || status=1; \
+	  --waive 'u_writer.*:$(CHANNEL_RESET_WAIVER)' --waive 'u_memory.read_select:$(READ_SELECT_WAIVER)' \
+	  --out $(BUILD)/reset_crossings/tmrx_channel || status=1; \
 	exit $$status
 
 reset-crossings-test: OUT = $(BUILD)/reset_crossings_test
@@ -477,7 +517,18 @@ reset-crossings-test:
 	python3 $(FLOW_DIR)/reset_crossings.py --top reset_crossing_good tests/cases/reset_crossing_good.sv \
 	  --domain clk_a:rst_a_n --domain clk_b:rst_b_n --out $(OUT)/good \
 	  || { echo "reset-crossings-test: the check failed reset_crossing_good"; exit 1; }
-	@echo "reset-crossings-test: reset_crossing_bad failed on its load and reset_crossing_good passed"
+	if python3 $(FLOW_DIR)/reset_crossings.py --top reset_domain_bad tests/cases/reset_domain_bad.sv \
+	  --domain clk:rst_a_n --out $(OUT)/domain_bad; then \
+	  echo "reset-crossings-test: the check passed reset_domain_bad"; exit 1; fi
+	grep -q '^VIOLATION held <- status_b (data), reset rst_b_n' $(OUT)/domain_bad/reset_crossings.txt \
+	  || { echo "reset-crossings-test: reset_domain_bad failed without its violation"; exit 1; }
+	python3 $(FLOW_DIR)/reset_crossings.py --top reset_domain_good tests/cases/reset_domain_good.sv \
+	  --domain clk:rst_a_n --out $(OUT)/domain_good \
+	  || { echo "reset-crossings-test: the check failed reset_domain_good"; exit 1; }
+	grep -q '^GATED held <- status_b (data), reset rst_b_n' $(OUT)/domain_good/reset_crossings.txt \
+	  || { echo "reset-crossings-test: reset_domain_good passed without its gated load"; exit 1; }
+	@echo "reset-crossings-test: reset_crossing_bad and reset_domain_bad failed on their loads, and" \
+	  "reset_crossing_good and reset_domain_good passed"
 
 # Channel utilization, the plain routing channels between the top's
 # partitions and both levels' IR drops summed, each with the specification's
@@ -537,6 +588,6 @@ signoff: channel top
 	signoff run signoff/tmrx_channel.toml -D dir=$(CHANNEL) --record --out $(BUILD)/signoff/tmrx_channel
 	signoff run signoff/tmrx.toml -D top=$(TOP) -D channel=$(CHANNEL) --record --out $(BUILD)/signoff/tmrx
 	$(MAKE) switch-test four-state switch-test-netlist four-state-netlist switch-test-sdf scan-shift layout-targets flat-timing \
-	  flat-timing-test reset-crossings reset-crossings-test antenna-strict-test antenna-strict
+	  flat-timing-test reset-crossings reset-crossings-test reset-race antenna-strict-test antenna-strict reset-order
 
 FORCE:

@@ -547,6 +547,20 @@ toggles are cleared while either side is in reset, and ``status_host``
 keeps the last snapshot until a new one arrives. It is cleared by the host
 reset only.
 
+The held register is cleared by the host reset only, and it captures only
+while ``rst_core_n`` is high. The core reset clears the status registers
+and both toggles between two edges, and the last clk_core edge reaches the
+snapshot after that has begun (section 4.2). Cleared toggles make the
+capture condition true, so without ``rst_core_n`` in it that edge could
+load a status that is part cleared into the held register while a host load
+of it is on its way. With it, the core reset can only turn the capture off,
+and the held register never changes while a host load of it may be on its
+way. A capture that such an edge makes when no load is on its way is never
+loaded. Its toggle changes after ``rst_core_n`` has fallen and would load
+``status_host`` at the third clk_host edge that sees it, while the host
+side's handshake is in reset from the second clk_host edge after
+``rst_core_n`` falls. The first capture after the reset replaces it.
+
 The ports of ``tmrx_status_snapshot`` are listed below. ``WIDTH`` sets the
 number of status bits.
 

@@ -63,8 +63,8 @@ of each.
      - serious
      - Every multi-bit status word crosses as held data on a synchronized
        toggle.
-     - Bench run ``poll``, and the reset-crossing check for a core reset
-       that falls at the edge of a snapshot load
+     - Bench run ``poll``, the reset-crossing check for a core reset that
+       falls at the edge of a snapshot load, and the reset race test
    * - DR-6
      - Three micro-rotations per stage need 6.95 to 8.5 ns against 7.407 ns.
      - serious
@@ -141,7 +141,8 @@ both levels, and from the sign-off of both levels in run r32.
      - Covered. The bench runs pass on RTL, and on both levels' netlists
        in their sign-off (gatesim). The reset-crossing check passes on the
        RTL of both levels, with the channel's loads under its handover
-       reset waived by name.
+       reset, ``select_taken`` and ``read_select`` waived by name, and the
+       reset race test passes.
    * - DR-6, DR-10
      - Covered. The top meets setup in sign-off at every corner
        (+0.033 ns), with the lock detector's prefix adders mapped on their

@@ -361,13 +361,35 @@ The items below are not checked by the testbench.
   Clocking document allows to leave a mixed configuration until the apply
   that follows the reset.
 - A reset that falls near a clock edge, since the RTL runs have no delays.
-  The reset-crossing check (``make reset-crossings``,
-  ``flow/reset_crossings.py``) reads the RTL of both levels instead. It
-  fails on any register whose data or enable a register on the same clock
-  decides that a reset of another domain clears asynchronously, unless
-  that reset clears the loaded register too. Its own cases
-  (``make reset-crossings-test``) hold one such load, which it must fail,
-  and the same load behind a two-flop synchronizer, which it must pass.
+  Three other checks stand in. The reset-crossing check
+  (``make reset-crossings``, ``flow/reset_crossings.py``) reads the RTL of
+  both levels. It fails on any register whose data or enable a register on
+  the same clock decides that a reset clears asynchronously while it leaves
+  the loaded register alone, whether or not that reset is the one of the
+  clock's own domain. A load passes as gated when the nets that clear its
+  sources, held at 0, leave its next state independent of every such
+  source, so that the reset can only turn it off. Registers that the
+  Makefile waives by name carry their reason there. Its own cases
+  (``make reset-crossings-test``) hold one such load across two clocks and
+  one on a single clock, which it must fail, and the same loads behind a
+  two-flop synchronizer and behind the reset's gate, which it must pass.
+  The reset race test (``make reset-race``, ``tests/reset_race``) runs
+  ``tmrx_status_snapshot`` and ``tmrx_buffer_ownership`` alone in Icarus
+  with delays. The last clk_core edge before clk_core stops is placed from
+  -0.95 to +1.45 ns around the fall of the reset, with the status sources'
+  and the frame writer's registers cleared at their own times, with and
+  without a host load on its way: 1,960 snapshot cases and 750 ownership
+  cases. Each status word loaded must be one that the sources held whole,
+  a load on its way must complete with its capture, and a frame must be
+  handed over with its whole length or not at all. The cases clear the
+  writer's registers no earlier than the ownership's gate, and the status
+  sources no earlier than 0.4 ns after the raw reset, the orders on which
+  the design relies. ``make reset-order`` (``flow/reset_order.tcl``)
+  reports those orders on the routed layouts, from the fall of
+  ``rst_core_n``: the arrival at the flop through which the host side sees
+  the core reset against the first cleared status at the held register,
+  and the ownership's gate against the first cleared writer register at
+  its D pins. It is a report, not a check.
 - The counters across a reset of one side alone, which the final checks of
   ``reset_core`` and ``reset_host`` leave out.
 - Random register values at power-up in RTL simulation. A channel's

@@ -1,5 +1,5 @@
 # ============================================================================
-# reset_crossings.py : registers loaded under another domain's reset
+# reset_crossings.py : registers loaded under a reset that leaves them alone
 # ============================================================================
 import argparse
 import fnmatch
@@ -182,6 +182,7 @@ class Netlist:
                     "data": connections["D"],
                     "enable": connections.get("EN", []) if flop else [],
                     "sync_reset": connections.get("SRST", []),
+                    "parameters": cell.get("parameters", {}),
                 }
                 group = self.flops if flop else self.latches
                 group.append(element)
@@ -336,6 +337,204 @@ def describe(netlist, bit):
     return f"net {bit}"
 
 
+
+# ============================================================================
+# Gates
+# ============================================================================
+
+# A value is (level, tainted): level 0, 1 or None (unknown), and tainted when
+# it may depend on a register that the reset is clearing.
+UNKNOWN = (None, False)
+
+
+def combine(values, level=None):
+    return (level, any(tainted for _, tainted in values))
+
+
+def logic_bit(kind, parameters, inputs, index, width):
+    """One output bit of a bitwise cell from the values of its inputs."""
+    def extended(pin):
+        bits = inputs[pin]
+        if index < len(bits):
+            return bits[index]
+        signed = int(parameters.get(f"{pin}_SIGNED", "0"), 2)
+        return bits[-1] if signed and bits else (0, False)
+
+    if kind in ("$buf", "$pos"):
+        return extended("A")
+    if kind == "$not":
+        level, tainted = extended("A")
+        return (None if level is None else 1 - level, tainted)
+    if kind in ("$and", "$or"):
+        a, b = extended("A"), extended("B")
+        dominant = 0 if kind == "$and" else 1
+        for value in (a, b):
+            if value == (dominant, False):
+                return value
+        if a[0] is not None and b[0] is not None:
+            level = a[0] & b[0] if kind == "$and" else a[0] | b[0]
+            return combine((a, b), level)
+        return combine((a, b))
+    if kind in ("$xor", "$xnor"):
+        a, b = extended("A"), extended("B")
+        if a[0] is None or b[0] is None:
+            return combine((a, b))
+        return combine((a, b), (a[0] ^ b[0]) ^ (kind == "$xnor"))
+    if kind in ("$mux", "$bwmux"):
+        select = inputs["S"][index if kind == "$bwmux" else 0]
+        a, b = inputs["A"][index], inputs["B"][index]
+        if select == (0, False):
+            return a
+        if select == (1, False):
+            return b
+        if a == b and a[0] is not None and not select[1]:
+            return a
+        return combine((select, a, b))
+    # $pmux: A unless one select is set
+    selects = inputs["S"]
+    cases = [inputs["B"][case * width + index] for case in range(len(selects))]
+    if all(value == (0, False) for value in selects):
+        return inputs["A"][index]
+    for case, value in enumerate(selects):
+        if value == (1, False) and all(other == (0, False) for other in selects[:case]):
+            return cases[case]
+    return combine([inputs["A"][index]] + cases + selects)
+
+
+def logic_word(kind, inputs, width):
+    """All output bits of a word cell; unknown unless a known bit decides it."""
+    every = [value for bits in inputs.values() for value in bits]
+    a = inputs.get("A", [])
+    b = inputs.get("B", [])
+
+    def known_zero(bits):
+        return bool(bits) and all(value == (0, False) for value in bits)
+
+    def known_one(bits):
+        return any(value == (1, False) for value in bits)
+
+    level = None
+    if kind == "$logic_and" and (known_zero(a) or known_zero(b)):
+        return [(0, False)] + [(0, False)] * (width - 1)
+    if kind == "$logic_or" and (known_one(a) or known_one(b)):
+        return [(1, False)] + [(0, False)] * (width - 1)
+    if kind in ("$reduce_and",) and any(value == (0, False) for value in a):
+        return [(0, False)] + [(0, False)] * (width - 1)
+    if kind in ("$reduce_or", "$reduce_bool") and known_one(a):
+        return [(1, False)] + [(0, False)] * (width - 1)
+    if kind == "$logic_not" and known_one(a):
+        return [(0, False)] + [(0, False)] * (width - 1)
+    if all(value[0] is not None for value in every):
+        levels_a = [value[0] for value in a]
+        levels_b = [value[0] for value in b]
+        if kind in ("$logic_and", "$logic_or", "$reduce_and", "$reduce_or",
+                    "$reduce_bool", "$logic_not", "$eq", "$ne"):
+            if kind == "$logic_and":
+                level = int(any(levels_a) and any(levels_b))
+            elif kind == "$logic_or":
+                level = int(any(levels_a) or any(levels_b))
+            elif kind == "$reduce_and":
+                level = int(all(levels_a))
+            elif kind in ("$reduce_or", "$reduce_bool"):
+                level = int(any(levels_a))
+            elif kind == "$logic_not":
+                level = int(not any(levels_a))
+            else:
+                size = max(len(levels_a), len(levels_b))
+                padded_a = levels_a + [0] * (size - len(levels_a))
+                padded_b = levels_b + [0] * (size - len(levels_b))
+                level = int((padded_a == padded_b) == (kind == "$eq"))
+            value = combine(every, level)
+            return [value] + [(0, value[1])] * (width - 1)
+    value = combine(every)
+    return [value] * width
+
+
+def next_state(netlist, flop, cleared, asserted):
+    """The value of flop's next state with the nets in asserted at 0 and the
+    registers in cleared unknown and tainted. Registers on other paths,
+    inputs and black boxes are unknown."""
+    memo = {}
+
+    def value(bit):
+        if bit == "0":
+            return (0, False)
+        if bit == "1":
+            return (1, False)
+        if isinstance(bit, str):
+            return UNKNOWN
+        if bit in asserted:
+            return (0, False)
+        if bit in memo:
+            return memo[bit]
+        stack = [bit]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            source = netlist.driver.get(current)
+            if current in asserted:
+                memo[current] = (0, False)
+            elif source is None or source[0] in ("input", "blackbox", "latch"):
+                memo[current] = UNKNOWN
+            elif source[0] == "flop":
+                memo[current] = (None, source[1] in cleared)
+            else:
+                _, cell, index = source
+                directions = cell["port_directions"]
+                pins = {pin: bits for pin, bits in cell["connections"].items()
+                        if directions.get(pin) == "input"}
+                pending = [other for bits in pins.values() for other in bits
+                           if not isinstance(other, str) and other not in memo
+                           and other not in asserted]
+                if pending:
+                    if len(stack) > 4 * len(netlist.driver) + 16:
+                        raise CheckError(f"combinational loop through {describe(netlist, current)}")
+                    stack.extend(pending)
+                    continue
+                inputs = {pin: [value_of(other) for other in bits] for pin, bits in pins.items()}
+                outputs = cell["connections"]["Y"]
+                kind = cell["type"]
+                if kind in BITWISE:
+                    for position, out in enumerate(outputs):
+                        if not isinstance(out, str):
+                            memo[out] = logic_bit(kind, cell["parameters"], inputs, position, len(outputs))
+                else:
+                    for out, result in zip(outputs, logic_word(kind, inputs, len(outputs))):
+                        if not isinstance(out, str):
+                            memo[out] = result
+            stack.pop()
+        return memo[bit]
+
+    def value_of(bit):
+        if bit == "0":
+            return (0, False)
+        if bit == "1":
+            return (1, False)
+        if isinstance(bit, str):
+            return UNKNOWN
+        if bit in asserted:
+            return (0, False)
+        return memo[bit]
+
+    parameters = flop["parameters"]
+    data = [value(bit) for bit in flop["data"]]
+    if flop["enable"]:
+        enable = value(flop["enable"][0])
+        polarity = int(parameters.get("EN_POLARITY", "1"), 2)
+        if enable[0] is not None:
+            enable = (int(enable[0] == polarity), enable[1])
+        if enable == (0, False):
+            data = [UNKNOWN] * len(data)
+        elif enable[0] is None or enable[1]:
+            data = [combine((enable, bit)) for bit in data]
+    if flop["sync_reset"]:
+        reset = value(flop["sync_reset"][0])
+        data = [combine((reset, bit)) for bit in data]
+    return any(tainted for _, tainted in data)
+
+
 def parse_domains(entries, inputs):
     domains = []
     for entry in entries:
@@ -439,15 +638,40 @@ def main():
 
             # The source can change between this flop's edges under a load
             # that it decides, unless the same reset also clears this flop.
-            for reset in sorted(other["resets"] - flop["resets"] - flop["own_resets"]):
+            # That holds for the reset of the flop's own clock as well: it
+            # is asserted between two edges like any other.
+            for reset in sorted(other["resets"] - flop["resets"]):
                 findings.append((flop, other, reset, "+".join(sorted(flop["clocks"])), ", ".join(pins)))
+
+    # A load is gated when the nets that clear its sources, held at 0, leave
+    # its next state independent of every source: the reset can then only
+    # turn the load off, and the flop keeps its value or takes one that no
+    # cleared register decides.
+    position = {id(flop): index for index, flop in enumerate(netlist.flops)}
+    groups = {}
+    for flop, other, reset, _, _ in findings:
+        groups.setdefault((id(flop), reset), (flop, set()))[1].add(position[id(other)])
+    gated = {}
+    for key, (flop, sources) in groups.items():
+        asserted = {bit for index in sources for bit in netlist.flops[index]["async"]
+                    if not isinstance(bit, str)}
+        gated[key] = not next_state(netlist, flop, frozenset(sources), asserted)
 
     # waivers and reports
     lines = []
     rows = ["result\tflop\tsource\treset\tclock\tpath\treason"]
     violations = 0
     waived = 0
+    gated_count = 0
     for flop, other, reset, clock, path in findings:
+        if gated[(id(flop), reset)]:
+            gated_count += 1
+            text = (f"GATED {flop['name']} <- {other['name']} ({path}), "
+                    f"reset {reset}, clock {clock}")
+            lines.append(text + " : the reset turns the load off")
+            rows.append("\t".join(["GATED", flop["name"], other["name"], reset, clock, path,
+                                   "the reset turns the load off"]))
+            continue
         reason = ""
         for waiver in waivers:
             if fnmatch.fnmatchcase(flop["name"], waiver[0]):
@@ -480,6 +704,7 @@ def main():
         summary.append(f"  {'+'.join(sorted(clocks)):<28} {count:>6} flops, resets {resets}")
     summary += [
         f"pairs examined   {pairs}",
+        f"gated            {gated_count}",
         f"violations       {violations}",
         f"waived           {waived}",
     ]

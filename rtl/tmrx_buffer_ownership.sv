@@ -5,6 +5,7 @@ module tmrx_buffer_ownership (
   // write side
   input  logic       clk_core,
   input  logic       rst_core_n,
+  input  logic       rst_writer_n,
   input  logic       complete,
   input  logic [8:0] complete_last_word,
   input  logic       other_waiting,
@@ -43,12 +44,16 @@ module tmrx_buffer_ownership (
   // a frame is handed over only after the other buffer's frame was taken
   assign raise = written && !other_waiting;
 
-  // complete frame and its length
+  // Complete frame and its length. rst_writer_n clears complete and the
+  // write address between two edges, so that an edge could take a length
+  // that is part old and part cleared. The load also takes rst_writer_n,
+  // so that the writer's reset can only turn it off and the frame is
+  // discarded.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       written   <= 1'b0;
       last_word <= 9'd0;
-    end else if (complete) begin
+    end else if (complete && rst_writer_n) begin
       written   <= 1'b1;
       last_word <= complete_last_word;
     end else if (raise) begin

@@ -351,10 +351,19 @@ module tmrx_channel (
     .frames_dropped     (frames_dropped)
   );
 
+  // The ownership takes a complete frame only while the writer is out of
+  // reset. In a core reset core_rst_n falls first and clears the writer
+  // through running, so the load is off before the writer's registers
+  // change.
+  logic writer_rst_n;
+
+  assign writer_rst_n = channel_rst_n && core_rst_n;
+
   for (genvar index = 0; index < 2; index++) begin : g_ownership
     tmrx_buffer_ownership u_ownership (
       .clk_core           (clk_channel),
       .rst_core_n         (handover_rst_n),
+      .rst_writer_n       (writer_rst_n),
       .complete           (complete[index]),
       .complete_last_word (complete_last_word),
       .other_waiting      (waiting[1-index]),

@@ -41,22 +41,30 @@ module tmrx_status_snapshot #(
     .q     (acknowledge_core)
   );
 
-  assign capture = capture_toggle == acknowledge_core;
-
+  // capture is 1 for one edge once the returned toggle equals the capture
+  // toggle. It is a register, so that a reset between two edges can only
+  // clear it: cleared toggles are equal, and a capture decided by them at
+  // once could rise while a host load is on its way.
   always_ff @(posedge clk_core or negedge core_handshake_rst_n) begin
     if (!core_handshake_rst_n) begin
       capture_toggle <= 1'b0;
-    end else if (capture) begin
-      capture_toggle <= !capture_toggle;
+      capture        <= 1'b0;
+    end else begin
+      capture <= !capture && capture_toggle == acknowledge_core;
+      if (capture) begin
+        capture_toggle <= !capture_toggle;
+      end
     end
   end
 
   // Held data is cleared only by the host reset, because a core reset that
-  // cleared it could change it under a host load already on its way.
+  // cleared it could change it under a host load already on its way. The
+  // core reset clears status_core between two edges, so the capture also
+  // takes rst_core_n, and the core reset can only turn it off.
   always_ff @(posedge clk_core or negedge rst_host_seen_n) begin
     if (!rst_host_seen_n) begin
       held <= '0;
-    end else if (capture) begin
+    end else if (capture && rst_core_n) begin
       held <= status_core;
     end
   end
