@@ -310,10 +310,21 @@ $(TOP)/eco_final.odb: $(TOP)/eco_final.stamp
 	  ROUTE_ITERATIONS=$(TOP_ECO_FINAL_ITERATIONS) ECO_FINAL_HOLD_MARGIN=$(TOP_ECO_FINAL_HOLD_MARGIN) OUT_ODB=$@ \
 	  $(OPENROAD) -log $(TOP)/eco_final.log $(FLOW_DIR)/eco_final.tcl
 
-$(TOP)/final.stamp: FORCE | $(TOP)/eco_final.odb
-	@$(STAMP) $@ $(TOP)/eco_final.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/fill.tcl $(FLOW_DIR)/timing.tcl $(TOP_SDC)
+# wideband setup repaired once more on the last route's wires, and the
+# level routed whole again (flow/eco_setup.tcl)
+TOP_ECO_SETUP_FINAL_MARGIN := 0.10
+$(TOP)/eco_setup.stamp: FORCE | $(TOP)/eco_final.odb
+	@$(STAMP) $@ $(TOP)/eco_final.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/eco_setup.tcl $(FLOW_DIR)/timing.tcl $(TOP_SDC) \
+	  ROUTE_ITERATIONS=$(TOP_ECO_FINAL_ITERATIONS) SETUP=$(TOP_ECO_SETUP_FINAL_MARGIN)
+$(TOP)/eco_setup.odb: $(TOP)/eco_setup.stamp
+	$(top-env) VIEW_CORNER=slow THREADS=$(ROUTE_THREADS) START_ODB=$(TOP)/eco_final.odb SDC=constraints/tmrx_wideband.sdc \
+	  ROUTE_ITERATIONS=$(TOP_ECO_FINAL_ITERATIONS) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_FINAL_MARGIN) OUT_ODB=$@ \
+	  $(OPENROAD) -log $(TOP)/eco_setup.log $(FLOW_DIR)/eco_setup.tcl
+
+$(TOP)/final.stamp: FORCE | $(TOP)/eco_setup.odb
+	@$(STAMP) $@ $(TOP)/eco_setup.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/fill.tcl $(FLOW_DIR)/timing.tcl $(TOP_SDC)
 $(TOP)/final.odb: $(TOP)/final.stamp
-	$(top-env) CORNERS="slow fast" START_ODB=$(TOP)/eco_final.odb SDC=constraints/tmrx_wideband.sdc \
+	$(top-env) CORNERS="slow fast" START_ODB=$(TOP)/eco_setup.odb SDC=constraints/tmrx_wideband.sdc \
 	  $(OPENROAD) -log $(TOP)/fill.log $(FLOW_DIR)/fill.tcl
 
 $(TOP)/gds.stamp: FORCE | $(TOP)/final.odb $(CHANNEL)/final.gds

@@ -404,8 +404,8 @@ The items below are not checked by the testbench.
 7. Surviving Mutants
 ====================
 
-The channel's mutant run leaves four mutants that change no port under any
-legal stimulus. The prover gives up on them because each difference lasts
+The channel's mutant run leaves three mutants that change no port under
+any legal stimulus. The prover gives up on them because each difference lasts
 longer than its search depth. They are listed below with the reason.
 
 .. list-table::
@@ -427,14 +427,6 @@ longer than its search depth. They are listed below with the reason.
        first sample after the reset. An impulse leaves a CIC decimator of N
        stages within N outputs, and the decimator drops the first N + 2
        after the reset.
-   * - ``tmrx_buffer_ownership.sv`` line 51, ``written`` held only for the
-       cycle after ``complete``
-     - ``written`` outlives that cycle only while the other buffer is full
-       and not yet taken by the host side. That lasts at most three
-       clk_host and three clk_core cycles after the other buffer was raised
-       (about 100 ns). Two frames end at least 32 bits apart, and a bit
-       takes at least one decimated sample of four clk_core cycles, so no
-       frame completes in that window.
    * - ``tmrx_frame_reader.sv`` line 160, ``skid_valid`` without reset
      - In reset ``fo_valid`` is 0, so the first clk_host edge loads
        ``skid_valid`` from ``in_flight``, which is 0. The host reset
@@ -451,8 +443,8 @@ difference mutated instead failed within 146 cycles.
 The top's mutant run left four survivors in its control draw. Three of them
 now fail the ``low_gain`` or the ``lockstep`` run, and the fourth changes no
 port under legal stimulus. With these runs the top's mutant run caught 30 of
-30 mutants of the full draw and 19 of 20 of the control draw, 105 being the
-survivor. The four are listed below.
+30 mutants of the full draw and 19 of 20 of the control draw, 104 being the
+survivor. The four are listed below by their numbers in the present draw.
 
 .. list-table::
    :header-rows: 1
@@ -464,15 +456,15 @@ survivor. The four are listed below.
      - ``low_gain`` fails on channel 1's final COSTAS_FREQ and
        BITSYNC_FREQ, and ``lockstep`` on the same registers once its
        samples have stopped
-   * - 99, ``tmrx_status_snapshot.sv`` line 92, ``load`` stuck at 1 in
+   * - 99, ``tmrx_status_snapshot.sv`` line 100, ``load`` stuck at 1 in
        channel 3
      - ``lockstep`` fails on channel 3's COSTAS_FREQ and BITSYNC_FREQ in a
        core reset
-   * - 103, ``tmrx_status_snapshot.sv`` line 60, ``capture`` inverted for
-       ``held`` in channel 1
+   * - 108, ``tmrx_status_snapshot.sv`` line 68, ``capture && rst_core_n``
+       inverted for ``held`` in channel 1
      - ``lockstep`` fails on channel 1's COSTAS_FREQ and BITSYNC_FREQ in a
        core reset
-   * - 105, ``tmrx_clock_switch.sv`` line 104, ``state_wb`` without reset
+   * - 104, ``tmrx_clock_switch.sv`` line 104, ``state_wb`` without reset
      - No port sees it (see below)
 
 Every other case sets both Costas shifts to 16 or more. The low 16 bits of
@@ -486,7 +478,7 @@ follows ``scan_clock`` in one simulation.
 
 The two snapshot mutants change only which capture the host copy holds and
 when. Mutant 99 loads the held register at every clk_host edge, and mutant
-103 keeps capturing until the host side loads. Every value read is still one
+108 loads it at every clk_core edge but the capture's. Every value read is still one
 that the models hold, which is why the other runs pass on both. The
 ``lockstep`` run, after ``west_follow``, programs the four channels alike
 (SC_FREQ at 3/64 of the sample rate, R of 4, Costas shifts of 14 and a sync
@@ -504,7 +496,7 @@ capture. All six registers are compared once more after the samples have
 stopped. The run sees a fault in one copy of the channel, and a snapshot
 fault common to all four copies would pass it.
 
-Mutant 105 changes no port under legal stimulus. ``state_wb`` is read only
+Mutant 104 changes no port under legal stimulus. ``state_wb`` is read only
 by its synchronizer to clk_host, and a select is taken only when the host
 copy of ``state_nb`` has reached the taken value as well. After a core reset
 both designs load ``state_wb`` with 0 at the clk_wb edge after the one at

@@ -28,6 +28,42 @@ set ::clock_balance::pad_cells {sg13g2_dlygate4sd3_1 0.70 sg13g2_buf_8 0.12 sg13
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
 # ----------------------------------------------------------------------------
+# clk_scan to the scan muxes at the west end
+# ----------------------------------------------------------------------------
+# In the functional constraints clk_scan is no clock, so placement buffers
+# its net like data, and the buffer that drives the 1 mm from the pin to
+# the scan muxes of clk_wb, clk_nb and clk_core can come out weak (a buf_2
+# gave 0.76 ns at slow). Every clk_core register is then that much later in
+# scan_shift than its tree was built for: the mean arrival that the port
+# budgets refer to moves past the clk_host outputs' hold, and the west port
+# registers, later still, take more hold delay cells than wideband setup
+# leaves room for. Each buffer between the pin and those three muxes is
+# therefore a buf_16.
+set scan_muxes {u_scan_mux_wb.u_mux u_scan_mux_nb.u_mux u_clock_switch.u_scan_mux_core.u_mux}
+set resized {}
+foreach name $scan_muxes {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "cts_top: no instance $name" }
+  set net [[$inst findITerm A1] getNet]
+  while {$net ne "NULL" && [$net getName] ne "clk_scan"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { error "cts_top: [$net getName] has no driver on the way to clk_scan" }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {![string match sg13g2_buf_* $master]} {
+      error "cts_top: $master [$cell getName] between clk_scan and $name"
+    }
+    if {$master ne "sg13g2_buf_16" && [$cell getName] ni $resized} {
+      replace_cell [$cell getName] sg13g2_buf_16
+      lappend resized [$cell getName]
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  if {$net eq "NULL"} { error "cts_top: $name does not reach clk_scan" }
+}
+puts "clk_scan buffers to the west scan muxes made buf_16: [llength $resized]"
+
+# ----------------------------------------------------------------------------
 # clk_scan ahead of clk_host's scan mux
 # ----------------------------------------------------------------------------
 # In scan_shift clk_scan reaches clk_core's registers through the clock

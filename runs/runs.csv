@@ -70,3 +70,7 @@ r33_release_from_clean,tmrx_channel,gds,68e4559,0.167,,0.049,0,0,387603,21885
 r33_release_from_clean,tmrx_channel,signoff,68e4559,0.410,,0.040,,,,
 r33_release_from_clean,tmrx,gds,68e4559,-0.056,,0.098,0,0,336889,25556
 r33_release_from_clean,tmrx,signoff,68e4559,0.033,,0.085,,,,
+r34_core_reset_gates,tmrx_channel,gds,9c1c508,0.118,,0.017,0,0,389724,22011
+r34_core_reset_gates,tmrx_channel,signoff,9c1c508,0.329,,0.036,,,,
+r34_core_reset_gates,tmrx,gds,9c1c508,-0.029,,0.091,0,0,340650,25766
+r34_core_reset_gates,tmrx,signoff,9c1c508,0.134,,0.076,,,,

@@ -18,7 +18,7 @@ glitch-free mux).
 The specification is in `doc/` (start with `doc/specification.rst` and
 `doc/interface.rst`).
 
-The RTL was frozen at commit 170e9a9. Six later changes each had a reason
+The RTL was frozen at commit 170e9a9. Seven later changes each had a reason
 from a review, a report or a failing test: ec8975b adds `dc_source` and the
 west port's switch guard (second review, case SR-5); 02c7b8d opens the
 channel's clock gate during the handover reset (gate-level simulation from
@@ -31,73 +31,101 @@ the apply's core half the host reset, at edges of their own clock (a reset
 falling near such an edge could tear a status read or an acknowledged
 write, found by the reset-crossing check); and b47e425 keeps the lock
 detector from publishing a window total that an apply must discard (bench
-run `lock_apply`).
+run `lock_apply`); and 9c1c508 makes the status snapshots' capture a
+register and gates it and the buffer ownership's load with the core
+reset, which can then only turn them off (a core reset before the last
+clk_core edge could tear a status read or hand over a frame with a length
+that is part cleared, found by the reset-crossing check extended to
+registers of one clock and by the reset race test).
 
 ## Targets and results
 
 Both levels are signed off: `signoff run` gives SIGNOFF PASS on
 `tmrx_channel` and on `tmrx`, in wideband, narrowband and scan_shift, on
-the layouts of run r32 (`runs/r32_reset_crossings_and_lock_apply.rst`),
-which also pass the project's own checks. Its build was filled in steps
-while the flow was mended. Run r33 (`runs/r33_release_from_clean.rst`),
-`make signoff` from an empty `build/` in a fresh clone of commit 68e4559,
-rebuilt both levels byte for byte (the GDS apart from their dates) and
-gave the same verdicts and figures. Commits since 68e4559 change the
-ECO's working folder, the floorplan check, comments and documents only.
-No pending row is left, so `signoff/pending` is absent. The table gives
-the specification's targets against the figures of r32.
+the layouts of run r34 (`runs/r34_core_reset_gates.rst`), built at the
+commit that adds that record from the RTL of 9c1c508. Its build was
+filled in steps, and no run from an empty build has been made of it (the
+last, r33 at 68e4559, rebuilt r32 byte for byte). The project's own
+checks pass on r34 except two: flat timing, whose west-port mean misses
+its bound by 3 ps, and antennas by process step, with 8 markers on one
+net (below). No pending row is left, so `signoff/pending` is
+absent. The table gives the specification's targets against the figures
+of r34.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Sign-off, all three modes, both levels | SIGNOFF PASS | SIGNOFF PASS on both (28 checks on the channel, 30 on the top, the lock and level checks included) | r32 |
-| Throughput | 1 sample per core cycle | 1 (sign-off figure `bench_samples_per_cycle`) | r32 |
-| Carrier loop latency | at most 13 cycles | 12 (`bench_loop_latency_cycles`) | r32 |
-| Channel timing, sign-off | met in every mode and corner | setup +0.410 ns, hold +0.040 ns | r32 |
-| Top timing, sign-off | met in every mode and corner | setup +0.033 ns, hold +0.085 ns | r32 |
-| Flat timing of both levels | met in every mode and corner | setup +0.053 ns (wideband, slow), hold +0.033 ns (wideband and narrowband, fast); in scan_shift over the pins that shift loads, hold +0.033 ns | r32, flat timing |
-| Electrical, clocks, DRC, LVS, antennas, routing | clean at both levels | pass at both levels; the kit's extra DRC rules, left out of sign-off, gave no error on the channels of runs r26 and r27 (not run since) | r32 |
-| Antennas by process step (project check) | kit's ratios, channels included | no marker on the top's GDS | r32, antenna-strict |
-| Placed cells | about 78,000 | 113,096 without fill (25,556 in the top and 21,885 in each of four channels), 45% over | r32 |
-| Channel utilization | 52% | 52.73% (cells 387,603 um2 and SRAMs 385,067 um2 over the core) | r32, layout-targets |
+| Sign-off, all three modes, both levels | SIGNOFF PASS | SIGNOFF PASS on both (28 checks on the channel, 30 on the top, the lock and level checks included) | r34 |
+| Throughput | 1 sample per core cycle | 1 (sign-off figure `bench_samples_per_cycle`) | r34 |
+| Carrier loop latency | at most 13 cycles | 12 (`bench_loop_latency_cycles`) | r34 |
+| Channel timing, sign-off | met in every mode and corner | setup +0.329 ns, hold +0.036 ns | r34 |
+| Top timing, sign-off | met in every mode and corner | setup +0.134 ns, hold +0.076 ns | r34 |
+| Flat timing of both levels | met in every mode and corner | setup +0.228 ns (wideband, slow), hold +0.003 ns (wideband and narrowband, fast); in scan_shift over the pins that shift loads, hold +0.003 ns; the verdict fails on the west-port mean (below) | r34, flat timing |
+| Electrical, clocks, DRC, LVS, antennas, routing | clean at both levels | pass at both levels; the kit's extra DRC rules, left out of sign-off, gave no error on the channels of runs r26 and r27 (not run since) | r34 |
+| Antennas by process step (project check) | kit's ratios, channels included | 8 markers, missed: one net, the top's `rst_core_n` wire to `u_channel_2`, on Metal4 to TopMetal2 at a gate 10 um inside the channel (below) | r34, antenna-strict |
+| Placed cells | about 78,000 | 113,810 without fill (25,766 in the top and 22,011 in each of four channels), 46% over | r34 |
+| Channel utilization | 52% | 52.87% (cells 389,724 um2 and SRAMs 385,067 um2 over the core) | r34, layout-targets |
 | Channel outline, die | fixed at RTL freeze | channel 1,452.00 x 1,009.26 um (1,465,446 um2); die 2,984.16 x 2,298.52 um (6,859,151 um2), 1.30:1 | r13 on |
-| Routing channels between partitions | at most 40 um | 39.84 um, both column gaps | r32, layout-targets |
-| Static IR drop | at most 1% at the top, 3% summed | top 0.112% (VDD) and 0.132% (VSS), channel 0.055% and 0.052%, summed 0.168% and 0.184% | r32, layout-targets |
-| Power | | channel 18.087 mW, top with four channels 103.756 mW (sign-off estimate) | r32 |
-| clk_core insertion, block | at most 5.1 ns | 4.686 ns wideband, 4.666 ns narrowband | r32, flat timing |
-| clk_core skew, block | at most 0.7 ns | 0.283 ns in both modes | r32, flat timing |
-| West-port mean arrival | 4.5 ns within 0.2 ns | 4.622 ns wideband, 4.602 ns narrowband | r32, flat timing |
-| clk_core inside the channel | 2.0 to 2.4 ns, skew 0.3 ns | 2.100 to 2.397 ns, mean 2.246 ns, skew 0.297 ns at slow (flow, scaled wires) | r32 |
-| Clock switch pulse width | no clk_core pulse under 3.7 ns | 3.7035 ns on the final top netlist (3 seeds, 600 writes each) | r32 |
-| Clock switch time | within 6 clk_nb cycles | at most 4.942 clk_nb cycles (zero delay) | r32 |
-| Scan chains | ten chains flushed at clk_scan | 10 of 10 on the final netlists | r32 |
-| Four-state after reset | no unknown control output | 320 checks passed on the final netlist | r32 |
-| Reset crossings (project check) | no load torn by another domain's reset | none at the top; 57 loads in the channel waived by name (below) | r32, reset-crossings |
+| Routing channels between partitions | at most 40 um | 39.84 um, both column gaps | r34, layout-targets |
+| Static IR drop | at most 1% at the top, 3% summed | top 0.100% (VDD) and 0.126% (VSS), channel 0.049% and 0.063%, summed 0.149% and 0.190% | r34, layout-targets |
+| Power | | channel 18.500 mW, top with four channels 105.819 mW (sign-off estimate) | r34 |
+| clk_core insertion, block | at most 5.1 ns | 4.898 ns wideband, 4.878 ns narrowband | r34, flat timing |
+| clk_core skew, block | at most 0.7 ns | 0.502 ns in both modes | r34, flat timing |
+| West-port mean arrival | 4.5 ns within 0.2 ns | 4.703 ns wideband (missed by 3 ps), 4.682 ns narrowband | r34, flat timing |
+| clk_core inside the channel | 2.0 to 2.4 ns, skew 0.3 ns | 2.077 to 2.581 ns, mean 2.239 ns, skew 0.505 ns at slow (flow, scaled wires), missed | r34 |
+| Clock switch pulse width | no clk_core pulse under 3.7 ns | 3.7035 ns on the final top netlist (3 seeds, 600 writes each) | r34 |
+| Clock switch time | within 6 clk_nb cycles | at most 4.942 clk_nb cycles (zero delay) | r34 |
+| Scan chains | ten chains flushed at clk_scan | 10 of 10 on the final netlists | r34 |
+| Four-state after reset | no unknown control output | 320 checks passed on the final netlist | r34 |
+| Reset crossings (project check) | no load torn by a reset that leaves it alone | none; gated 6 at the top and 23 in the channel; waived by name 6 at the top and 63 in the channel (below) | r34, reset-crossings |
+| Reset race (project test) | every status read one capture, every frame whole or discarded | 0 of 1,960 snapshot and 0 of 750 ownership cases failed | r34, reset-race |
 
 ## Closed and open
 
 Closed: sign-off of both levels in all three modes (SIGNOFF PASS), the
 layout targets (utilization, routing channels, IR drop), the
 specification and review table, bit-exact reference models of both
-levels, the frozen RTL with its six later changes, the self-checking
+levels, the frozen RTL with its seven later changes, the self-checking
 testbench (twelve runs, with line and branch coverage over 90% at each
 level), the mutant bars of both levels, the constraints of both levels in
 three modes, the hand-off views of both levels (GDS, LEF, Liberty at slow,
 typical and fast, netlist, SPEF), and the project's own scripts (scan
-shift, flat timing with its verdict on slack, four-state, clock switch
-with its SDF run, channel utilization, routing-channel widths, the IR sum
-of both levels, reset crossings on the RTL of both levels, and antennas by
-process step on the top's GDS).
+shift, four-state, clock switch with its SDF run, channel utilization,
+routing-channel widths, the IR sum of both levels, reset crossings on the
+RTL of both levels, and the reset race test).
 
 Left out, and open:
 
-- The placed cell count, 113,096 without fill in r32, is 45% over the
+- Flat timing fails on the west-port mean at wideband, slow: 4.703 ns
+  against 4.5 ns within 0.2 ns, a miss of 3 ps (narrowband 4.682 ns).
+  Its slack and the other clock bounds pass. The top's tree is balanced
+  against the channels, and in r34 the channel's latest sinks came out
+  at 2.581 ns, so every top register is later than in r32 (west mean
+  4.622 ns there).
+- The channel's clk_core in the flow reads 2.077 to 2.581 ns with a skew
+  of 0.505 ns at slow, against the plan's 2.0 to 2.4 ns and 0.3 ns (r32:
+  2.100 to 2.397 ns, 0.297 ns). After its clock tree it read 2.133 to
+  2.364 ns; the spread grew in its ECO and route, which the flow does
+  not yet correct. Sign-off's clock checks pass.
+- Antennas by process step (`make antenna-strict`) find 8 markers on
+  the top's GDS (Metal4, Metal5, TopMetal1 and TopMetal2, two each), at
+  one gate 10 um inside `u_channel_2` beside its `rst_core_n` pin: the
+  top's wire to that pin climbs to the upper metals. The channel's LEF
+  carries no gate area for its inputs, so the top's router cannot repair
+  such a net, and sign-off's antenna check, which reads the kit's deck,
+  passes it. r32's route happened to stay under the ratios.
+- The figures come from a build filled in steps (r34); `make signoff`
+  from an empty build has not been run on this commit.
+- The placed cell count, 113,810 without fill in r34, is 46% over the
   specification's about 78,000, mainly in the CORDIC, the loop gain
   multiplies and the CIC integrators.
-- The top's sign-off setup slack is +0.033 ns (r31: +0.285 ns), on the
-  west inputs, whose paths hold two delay cells each from the hold repair
-  in scan_shift, where their registers' D pins are never loaded. The
-  flow's own final timing of the top, on scaled wires, reads -0.056 ns
-  there and at one carrier-filter register.
+- The top's last setup repair (`flow/eco_setup.tcl`) works on the last
+  route's wires, where the resizer's own buffering stops (RSZ-0074): it
+  sizes gates and puts a buf_4 beside each gate of drive 1 on a net of
+  over 150 um on the worst paths, and then routes the level whole again.
+  The top's sign-off setup slack is +0.134 ns; the flow's own final
+  timing on scaled wires reads -0.029 ns at one carrier-filter register.
+  The west inputs keep two hold delay cells each from the repair in
+  scan_shift, where their registers' D pins are never loaded.
 - In the channel, the handover reset (the host reset as the core side
   sees it) still clears the core halves of the apply and of the buffer
   ownership as it falls. The reset-crossing check finds 57 loads under
@@ -105,9 +133,16 @@ Left out, and open:
   `u_writer`), which `make reset-crossings` waives by name: a host reset
   also returns CONTROL.ENABLE to 0, so the channel reset follows within
   three clk_core edges, clears each of those registers and discards the
-  frames in both buffers. The check reads RTL, traces through
+  frames in both buffers. It also waives `u_clock_switch.select_taken`
+  (one bit, taken only while the mux control is settled, and CLOCK.SELECT
+  is a select before and after a host reset) and `u_memory.read_select`
+  (used only for the word read one clk_host cycle before, and the host
+  reset clears `in_flight`). The check reads RTL, traces through
   combinational logic only and does not judge latches or the clock gate's
-  enable.
+  enable. A load counts as gated when the clearing nets held at 0 leave
+  it independent of the cleared registers; that the gate sees the reset
+  first is a matter of the layout, which `make reset-order` reports and
+  no check judges.
 - Sign-off's DRC runs the kit's main rules at both levels, and leaves
   the extra rules out above 10,000 cells. The extra rules were run apart,
   for information, on the channels of runs r26 and r27 (no error, in
@@ -119,23 +154,23 @@ Left out, and open:
   still fail it after a new route.
 - The channel's clock gates are split by place ahead of its tree (run
   r30, `runs/r30_channel_gate_split.rst`), which met the channel's
-  clk_core band and skew target but cost about 1 mW a channel (18.087
-  against 17.057 mW) and 0.27 ns of the channel's setup slack at
-  sign-off. The channel's skew, 0.297 ns, is 3 ps inside the plan's 0.3.
-- Flat hold in scan_shift at fast over every pin reads -0.007 ns, on
-  functional D pins of scan flops, which shift never loads, and is
-  listed for information; the verdict counts the pins that shift loads
-  (+0.033 ns). A capture mode, which the specification does not define,
+  clk_core band and skew target in r30 to r33 but cost about 1 mW a
+  channel (18.087 against 17.057 mW in r32; 18.500 mW in r34) and
+  0.27 ns of the channel's setup slack at sign-off.
+- Flat hold in scan_shift over every pin reads -0.090 ns at slow and
+  -0.110 ns at fast, on functional D pins of scan flops, which shift
+  never loads, and is listed for information; the verdict counts the
+  pins that shift loads (+0.003 ns). A capture mode, which the specification does not define,
   would need those paths timed.
 - The top's Liberty is of wideband and times the west ports and the even
   scan chains from clk_wb, since the timing model takes arcs only from
   clocks at ports and clk_core is generated inside the top.
 - The clock switch test's SDF run at slow, which is for information,
-  passes its 305 checks but counts clk_wb low phases of 3.5085 ns at
-  clk_core, 0.19 ns under the source's, since the path from the gate
+  passes its 305 checks but counts clk_wb low phases of 3.5205 ns at
+  clk_core, 0.18 ns under the source's, since the path from the gate
   falls slower than it rises. The 3.7 ns bound is that of the zero-delay
   run, and the pulse width at the registers is judged by sign-off.
-- Mutant 105 of the top's control draw (`state_wb` without reset) survives
+- Mutant 104 of the top's control draw (`state_wb` without reset) survives
   and is argued equivalent; the `lockstep` run catches a status-snapshot
   fault in one channel, not one common to all four
   (`doc/verification.rst`, section 7).
@@ -156,7 +191,7 @@ The project needs the tools below, as installed on the build machine.
 | OpenROAD | Floorplan, grid, placement, clock tree, routing |
 | KLayout | GDS and layout pictures |
 | Verilator | Testbench, scan shift simulation |
-| Icarus Verilog | Clock switch test (with its SDF run) and four-state check |
+| Icarus Verilog | Clock switch test (with its SDF run), four-state check, reset race test |
 | Python 3 with NumPy | Reference models and case generator |
 | IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` | Cells, SRAMs, rules |
 
@@ -191,8 +226,10 @@ signoff` from an empty `build/` gave both levels SIGNOFF PASS at commit
 | `make scan-shift` | All ten chains flushed on the final netlists |
 | `make flat-timing` | Flat timing of both levels, judged on setup and hold slack and on the specification's clock bounds |
 | `make flat-timing-test` | Flat timing on constraints without slack, which it must fail |
-| `make reset-crossings` | Registers loaded under another domain's reset, on the RTL of both levels (`flow/reset_crossings.py`) |
-| `make reset-crossings-test` | That check on two small designs of its own, one that it must fail and one that it must pass |
+| `make reset-crossings` | Registers whose load or data a reset that leaves them alone decides, on the RTL of both levels (`flow/reset_crossings.py`) |
+| `make reset-crossings-test` | That check on four small designs of its own, two that it must fail and two that it must pass |
+| `make reset-race` | The status snapshot and the buffer ownership against a core reset near the last clk_core edge, in Icarus with delays (`tests/reset_race`) |
+| `make reset-order` | From the fall of `rst_core_n`, the reset orders that the snapshot and the ownership rely on, on the routed levels (a report, `flow/reset_order.tcl`) |
 | `make layout-targets` | Channel utilization, routing-channel widths, IR sum of both levels |
 | `make antenna-strict` | Antennas by process step on the top's GDS, channels included (`flow/antenna_strict.py`) |
 | `make antenna-strict-test` | That check on two small layouts of its own, one that it must fail and one that it must pass |
