@@ -40,7 +40,7 @@ own domain.
        reset-crossing check compares registers of one clock whose resets
        differ and lists a load that the reset turns off as gated; new
        own cases, the reset race test and the ``reset-order`` report
-   * - this record's commit
+   * - 09c85d6
      - ``flow/cts_top.tcl``: the clk_scan buffers to the west scan muxes
        are buf_16; ``flow/eco_setup.tcl``: a last wideband setup repair
        on the routed top, routed whole again

@@ -42,8 +42,8 @@ registers of one clock and by the reset race test).
 
 Both levels are signed off: `signoff run` gives SIGNOFF PASS on
 `tmrx_channel` and on `tmrx`, in wideband, narrowband and scan_shift, on
-the layouts of run r34 (`runs/r34_core_reset_gates.rst`), built at the
-commit that adds that record from the RTL of 9c1c508. Its build was
+the layouts of run r34 (`runs/r34_core_reset_gates.rst`), built with
+the flow of 09c85d6 from the RTL of 9c1c508. Its build was
 filled in steps, and no run from an empty build has been made of it (the
 last, r33 at 68e4559, rebuilt r32 byte for byte). The project's own
 checks pass on r34 except two: flat timing, whose west-port mean misses
