@@ -201,14 +201,13 @@ The test command, which CI runs, is
 
     make ci
 
-It passed at commit 4829f50 in 32 minutes, from a fresh clone with an
-empty HOME, and `.ci/run` passed at 688bd8e in 20 minutes in a fresh
-clone with an empty HOME beside run r33 (in 19 minutes alone at
-0b6a61e). It places both levels, checks them against the floorplan and
+`.ci/run` passed at 549b49f in about 20 minutes, in a fresh clone with
+an empty HOME. It passed earlier at 4829f50 in 32 minutes and at 688bd8e
+in 20 minutes, beside run r33. It places both levels, checks them against the floorplan and
 scan targets, runs the early sign-off of both levels, the testbench,
 coverage and mutants under `signoff`, the clock switch test and the
-four-state check on RTL, the reset-crossing check on RTL, and the own
-test cases of the antenna and reset-crossing checks. `make
+four-state check on RTL, the reset-crossing check on RTL, the reset race
+test, and the own test cases of the antenna and reset-crossing checks. `make
 signoff` from an empty `build/` gave both levels SIGNOFF PASS at commit
 68e4559 in 1 h 42 min beside other runs (run r33), at f308af7 in 3 h 16 min
 (run r31), and alone, from a fresh clone of commit 756a5dd, in 1 h 13 min
