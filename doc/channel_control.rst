@@ -370,12 +370,14 @@ took is read out but is returned only when the channel runs again. A core
 reset stops the clock as well, because the enable synchronizer is in reset.
 The write side takes a complete frame and its length at the edge after the
 writer marks it, and only while the channel reset and the core reset are
-high. A core reset clears the writer's complete flags and write address
-between two edges, and the last clk_core edge can reach the buffer
-ownership after some of them are cleared (section 4.2 of the Clocking
+high. Port A of the SRAMs is enabled under the same condition. A core reset
+clears the writer's complete flags, write enable and write address between
+two edges, and the last clk_core edge can reach the buffer ownership and
+the SRAMs after some of them are cleared (section 4.2 of the Clocking
 document). The core reset clears the writer only through the channel reset
-flop, so it turns the load off before the writer's registers change, and
-such a frame is discarded as in the Writing state.
+flop, so it turns the load and the write off before the writer's registers
+change. Such a frame is discarded as in the Writing state, and no word is
+written at a part-cleared address.
 Every frame is therefore delivered whole or discarded whole, and the writer
 never writes a buffer that the reader holds. Each reset must be held for at
 least 400 ns (section 6 of the Interface document), which covers both

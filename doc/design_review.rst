@@ -45,7 +45,9 @@ of each.
        busy), free to the writer only when both are low. Every frame is
        delivered whole or discarded whole.
      - Bench runs ``reset_core``, ``reset_host`` and ``reset_both``, with
-       each reset at each phase of a back-pressured readout
+       each reset at each phase of a back-pressured readout, and the reset
+       race test for a core reset at the ownership's load and at the
+       frame memory's last write
    * - DR-4
      - With an apply toggle reset to 0 on both sides, a host reset alone
        after one apply makes the core load defaults, and after two applies

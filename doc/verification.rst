@@ -374,22 +374,27 @@ The items below are not checked by the testbench.
   one on a single clock, which it must fail, and the same loads behind a
   two-flop synchronizer and behind the reset's gate, which it must pass.
   The reset race test (``make reset-race``, ``tests/reset_race``) runs
-  ``tmrx_status_snapshot`` and ``tmrx_buffer_ownership`` alone in Icarus
-  with delays. The last clk_core edge before clk_core stops is placed from
-  -0.95 to +1.45 ns around the fall of the reset, with the status sources'
+  ``tmrx_status_snapshot``, ``tmrx_buffer_ownership`` and
+  ``tmrx_frame_memory`` (with the kit's SRAM model) alone in Icarus with
+  delays. The last clk_core edge before clk_core stops is placed around
+  the fall of the reset (-0.95 to +1.45 ns for the snapshot and the
+  ownership, -0.95 to +2.95 ns for the memory), with the status sources'
   and the frame writer's registers cleared at their own times, with and
-  without a host load on its way: 1,960 snapshot cases and 750 ownership
-  cases. Each status word loaded must be one that the sources held whole,
-  a load on its way must complete with its capture, and a frame must be
-  handed over with its whole length or not at all. The cases clear the
-  writer's registers no earlier than the ownership's gate, and the status
-  sources no earlier than 0.4 ns after the raw reset, the orders on which
-  the design relies. ``make reset-order`` (``flow/reset_order.tcl``)
-  reports those orders on the routed layouts, from the fall of
-  ``rst_core_n``: the arrival at the flop through which the host side sees
-  the core reset against the first cleared status at the held register,
-  and the ownership's gate against the first cleared writer register at
-  its D pins. It is a report, not a check.
+  without a host load on its way: 1,960 snapshot cases, 750 ownership
+  cases and 962 memory cases. Each status word loaded must be one that the
+  sources held whole, a load on its way must complete with its capture, a
+  frame must be handed over with its whole length or not at all, and no
+  word of the buffer that the reader holds may change, nor may its port A
+  be enabled within 1 ns of the last edge. The cases clear the writer's
+  registers no earlier than the gate of the ownership and of port A, and
+  the status sources no earlier than 0.4 ns after the raw reset, the
+  orders on which the design relies. ``make reset-order``
+  (``flow/reset_order.tcl``) reports those orders on the routed layouts,
+  from the fall of ``rst_core_n``: the arrival at the flop through which
+  the host side sees the core reset against the first cleared status at
+  the held register, and the gate against the first cleared writer
+  register at the ownership's D pins and at the SRAMs' port A enables. It
+  is a report, not a check.
 - The counters across a reset of one side alone, which the final checks of
   ``reset_core`` and ``reset_host`` leave out.
 - Random register values at power-up in RTL simulation. A channel's

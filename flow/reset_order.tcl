@@ -21,6 +21,10 @@
 #   load-off time would add, is not counted; the table gives the number of
 #   clock buffers between them. The load is off before a cleared writer register reaches
 #   it when the first figure is the smaller.
+# - memory (channel): the same two arrivals at the enables of each SRAM's
+#   port A (A_MEN, A_WEN). The SRAMs are in no reset, so a word is written
+#   at a part-cleared address unless the enable is off before any cleared
+#   writer register reaches it.
 #
 # One corner, that of the libraries read, with SPEF when given. It reads a
 # checkpoint and writes nothing back.
@@ -150,13 +154,36 @@ if {$level eq "tmrx_channel"} {
   }
   relation ownership "gate latest" [tcl::mathfunc::max {*}$gate_latest] \
     "writer earliest" [tcl::mathfunc::min {*}$writer_earliest]
+
+  # memory
+  set enables [get_pins -quiet {u_memory.g_sram*.u_sram/A_MEN u_memory.g_sram*.u_sram/A_WEN}]
+  if {[llength $enables] != 8} {
+    error "reset_order: [llength $enables] port A enables of the SRAMs, expected 8"
+  }
+  set gate_latest {}
+  set writer_earliest {}
+  foreach enable $enables {
+    set_disable_timing -from RESET_B -to Q $running
+    set gate [arrival max -to $enable]
+    unset_disable_timing -from RESET_B -to Q $running
+    set writer [arrival min -through $clear -to $enable]
+    if {$gate eq "" || $writer eq ""} {
+      error "reset_order: no path to [get_full_name $enable] (gate '$gate', writer '$writer')"
+    }
+    lappend rows [list [get_full_name $enable] - - [format %.3f $gate] [format %.3f $writer] \
+                    [format %.3f [expr {$writer - $gate}]]]
+    lappend gate_latest $gate
+    lappend writer_earliest $writer
+  }
+  relation memory "gate latest" [tcl::mathfunc::max {*}$gate_latest] \
+    "writer earliest" [tcl::mathfunc::min {*}$writer_earliest]
 }
 
 set out [open $::env(OUT) w]
 puts $out "# from the fall of rst_core_n at the port"
 foreach line $summary { puts $out $line }
 if {[llength $rows] > 0} {
-  puts $out "# ownership D pins: pin gate_pin clock_buffers_below_gate gate_latest_ns writer_earliest_ns margin_ns"
+  puts $out "# ownership D pins and SRAM port A enables: pin gate_pin clock_buffers_below_gate gate_latest_ns writer_earliest_ns margin_ns"
   foreach row [lsort -real -index 5 $rows] { puts $out [join $row "\t"] }
 }
 close $out

@@ -351,10 +351,10 @@ module tmrx_channel (
     .frames_dropped     (frames_dropped)
   );
 
-  // The ownership takes a complete frame only while the writer is out of
-  // reset. In a core reset core_rst_n falls first and clears the writer
-  // through running, so the load is off before the writer's registers
-  // change.
+  // The ownership takes a complete frame, and the frame memory's port A
+  // writes, only while the writer is out of reset. In a core reset
+  // core_rst_n falls first and clears the writer through running, so the
+  // load and the write are off before the writer's registers change.
   logic writer_rst_n;
 
   assign writer_rst_n = channel_rst_n && core_rst_n;
@@ -381,6 +381,7 @@ module tmrx_channel (
 
   tmrx_frame_memory u_memory (
     .clk_write     (clk_channel),
+    .rst_writer_n  (writer_rst_n),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data),

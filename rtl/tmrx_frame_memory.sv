@@ -3,6 +3,7 @@
 // ============================================================================
 module tmrx_frame_memory (
   input  logic        clk_write,
+  input  logic        rst_writer_n,
   input  logic        write_enable,
   input  logic [9:0]  write_address,
   input  logic [31:0] write_data,
@@ -14,6 +15,12 @@ module tmrx_frame_memory (
 );
 
   // address map: [9] buffer, [8] SRAM of the buffer, [7:0] word
+  //
+  // The SRAMs are in no reset, and the writer's registers that drive port
+  // A are cleared by the channel reset between two clk_write edges. Port A
+  // is enabled only while rst_writer_n is high, which falls before those
+  // registers change, so that no edge in a core reset writes a word at a
+  // partly cleared address into the buffer that the reader holds.
   logic [31:0] dout [4];
   logic [1:0]  read_select;
 
@@ -21,7 +28,7 @@ module tmrx_frame_memory (
     logic port_a_enable;
     logic port_b_enable;
 
-    assign port_a_enable = write_enable && (write_address[9:8] == index[1:0]);
+    assign port_a_enable = rst_writer_n && write_enable && (write_address[9:8] == index[1:0]);
     assign port_b_enable = read_enable && (read_address[9:8] == index[1:0]);
 
     RM_IHPSG13_2P_256x32_c2_bm_bist u_sram (
