@@ -148,18 +148,19 @@ $(CHANNEL)/routed.odb: $(CHANNEL)/routed.stamp
 	$(channel-env) THREADS=$(ROUTE_THREADS) START_ODB=$(CHANNEL)/grt.odb \
 	  $(OPENROAD) -log $(CHANNEL)/route.log $(FLOW_DIR)/detail_route.tcl
 
-# ECO on the routed channel: clk_core padded on extracted wires, slew,
+# ECO on the routed channel: clk_core sped up and padded on extracted wires, slew,
 # capacitance and hold on extracted wires in wideband, with buffers beside
 # the pins of nets over their limits, then hold in scan_shift, after which
 # the channel is routed again, repaired on its new global routes (hold too,
 # and capacitance with a wider margin) and its antennas on the detailed
 # routes (flow/eco.tcl)
 CHANNEL_ECO_WIDEBAND := ECO_DRIVE=1 ECO_CLOCK_TARGETS="clk_core $(CTS_ECO_TARGET_CHANNEL)" \
-  ECO_CLOCK_TOLERANCE=$(CTS_TOLERANCE) ECO_SRAM_OUT_HPWL=$(CHANNEL_ECO_SRAM_OUT_HPWL) \
+  ECO_CLOCK_TOLERANCE=$(CTS_TOLERANCE) ECO_CLOCK_STRONG_CAP=$(CHANNEL_ECO_CLOCK_STRONG_CAP) \
+  ECO_SRAM_OUT_HPWL=$(CHANNEL_ECO_SRAM_OUT_HPWL) \
   ECO_SRAM_IN_SLEW=$(CHANNEL_ECO_SRAM_IN_SLEW) ECO_CLOCK_REACH=$(CHANNEL_ECO_CLOCK_REACH)
 CHANNEL_ECO_ROUTE    := ECO_GRT_REPAIR=1 ECO_ANTENNA_ROUNDS=2 ROUTE_ITERATIONS=$(CHANNEL_ECO_ITERATIONS) \
   ECO_GRT_CAP_MARGIN=$(CHANNEL_ECO_CAP_MARGIN) ECO_GRT_HOLD=1 ECO_SRAM_IN_SLEW=$(CHANNEL_ECO_SRAM_IN_SLEW) \
-  ECO_WEAK_SPAN=$(CHANNEL_ECO_WEAK_SPAN) ECO_SRAM_DIODE_REACH=$(CHANNEL_ECO_SRAM_DIODE_REACH)
+  ECO_WEAK_SPAN=$(CHANNEL_ECO_WEAK_SPAN) ECO_SRAM_DIODE_REACH=$(CHANNEL_ECO_SRAM_DIODE_REACH) ECO_PORT_DIODES=1
 $(CHANNEL)/eco_wideband.stamp: FORCE | $(CHANNEL)/routed.odb
 	@$(STAMP) $@ $(CHANNEL)/routed.odb $(FLOW_DIR)/open.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_balance.tcl \
 	  $(FLOW_DIR)/timing.tcl $(CHANNEL_SDC) MARGINS=$(HOLD_MARGIN) $(CHANNEL_ECO_WIDEBAND)
@@ -399,8 +400,8 @@ ci:
 switch-test:
 	$(MAKE) -C tests/clock_switch rtl OUT=$(abspath $(BUILD))/clock_switch
 
-# the status snapshot and the buffer ownership against a core reset near
-# the last clk_core edge, in Icarus with delays
+# the status snapshot, the buffer ownership and the frame memory against a
+# core reset near the last clk_core edge, in Icarus with delays
 reset-race:
 	$(MAKE) -C tests/reset_race OUT=$(abspath $(BUILD))/reset_race
 
@@ -461,9 +462,9 @@ clock-sinks:
 # through which the host side sees the core reset against the earliest at
 # the snapshot's held register through a status register's clear, on both
 # levels, and in the channel the latest arrival at the buffer ownership's
-# load through its gate against the earliest through the frame writer's
-# registers; routed layouts at slow and fast (flow/reset_order.tcl). A
-# report, not a check.
+# load and at the SRAMs' port A enables through their gate against the
+# earliest through the frame writer's registers; routed layouts at slow and
+# fast (flow/reset_order.tcl). A report, not a check.
 .PHONY: reset-order
 reset-order:
 	for corner in slow fast; do \
@@ -478,7 +479,7 @@ reset-order:
 	    $(OPENROAD) $(FLOW_DIR)/reset_order.tcl >$(TOP)/reset_order_$$corner.log 2>&1 \
 	    || { tail $(TOP)/reset_order_$$corner.log; exit 1; }; \
 	  echo "$$corner:"; grep -hv '^\[' $(CHANNEL)/reset_order_$$corner.log $(TOP)/reset_order_$$corner.log \
-	    | grep -E '^(snapshot|ownership)'; \
+	    | grep -E '^(snapshot|ownership|memory)'; \
 	done
 
 # every chain flushed on the final netlists of both levels
@@ -598,7 +599,7 @@ antenna-strict-test:
 signoff: channel top
 	signoff run signoff/tmrx_channel.toml -D dir=$(CHANNEL) --record --out $(BUILD)/signoff/tmrx_channel
 	signoff run signoff/tmrx.toml -D top=$(TOP) -D channel=$(CHANNEL) --record --out $(BUILD)/signoff/tmrx
-	$(MAKE) switch-test four-state switch-test-netlist four-state-netlist switch-test-sdf scan-shift layout-targets flat-timing \
+	$(MAKE) -k switch-test four-state switch-test-netlist four-state-netlist switch-test-sdf scan-shift layout-targets flat-timing \
 	  flat-timing-test reset-crossings reset-crossings-test reset-race antenna-strict-test antenna-strict reset-order
 
 FORCE:

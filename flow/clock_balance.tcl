@@ -207,8 +207,9 @@ namespace eval ::clock_balance {
   # One round: pad early branches toward the target, and take chain buffers
   # off branches that are all late by more than the tolerance. A branch is
   # padded by as much as its latest sink allows, and its children are then
-  # judged with that delay added.
-  proc round {root clock target tolerance offsets late_margin} {
+  # judged with that delay added. Without moves a late branch is left as it
+  # is.
+  proc round {root clock target tolerance offsets late_margin {moves 1}} {
     variable removed
     set times [arrivals $clock $offsets]
     set block [ord::get_db_block]
@@ -260,8 +261,10 @@ namespace eval ::clock_balance {
       remove_buffers {*}[lsort -unique $unpadded]
       incr removed [llength [lsort -unique $unpadded]]
     }
-    foreach net $late {
-      incr bypassed [bypass $net]
+    if {$moves} {
+      foreach net $late {
+        incr bypassed [bypass $net]
+      }
     }
     return [list $padded [expr {[llength $unpadded] + $bypassed}]]
   }
@@ -392,6 +395,86 @@ namespace eval ::clock_balance {
       }
     }
     return $isolated
+  }
+
+  # Routed clock nets can come out far heavier than their estimates: the
+  # 899 um of a channel trunk net over the SRAM column read 0.23 pF against
+  # 0.13 pF estimated in run r34, and the branch behind it was the latest.
+  # On extracted wires, a buf_4 or buf_8 whose net holds over min_cap pF
+  # and whose sinks are all later than the band allows becomes a buf_16,
+  # the heaviest net first, one per round with fresh timing. Its wires stay
+  # as routed, so the timing after the change holds.
+  proc strengthen {root clock target tolerance offsets min_cap rounds} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_buf_16]
+    set changed {}
+    for {set i 0} {$i < $rounds} {incr i} {
+      set times [arrivals $clock $offsets]
+      set tree {}
+      walk [$block findNet $root] $times tree
+      set span [spans $tree $times]
+      set best {}
+      set best_cap 0
+      dict for {net entry} $tree {
+        set driver [dict get $entry driver]
+        if {$driver eq "" || $driver in $changed} continue
+        set inst [$block findInst $driver]
+        if {[[$inst getMaster] getName] ni {sg13g2_buf_4 sg13g2_buf_8}} continue
+        lassign [dict get $span $net] low high
+        if {$low == Inf || $low < $target || $high <= $target + $tolerance} continue
+        sta::redirect_string_begin
+        report_net -digits 4 $net
+        set text [sta::redirect_string_end]
+        if {![regexp {Total capacitance: ([0-9.]+)(-([0-9.]+))?} $text -> cap - high_cap]} {
+          error "clock_balance: no capacitance for net $net"
+        }
+        if {$high_cap ne ""} { set cap $high_cap }
+        if {$cap > $min_cap && $cap > $best_cap} {
+          set best $driver
+          set best_cap $cap
+        }
+      }
+      if {$best eq ""} break
+      [$block findInst $best] swapMaster $master
+      lappend changed $best
+      puts [format "clock_balance: %s to buf_16 on %.3f pF" $best $best_cap]
+    }
+    return [llength $changed]
+  }
+
+  # A round's pads can overshoot, since a pad's delay is only known once it
+  # drives its branch: the top's last round in run r34 took the mean from
+  # 4.283 to 4.511 ns against a target of 4.35. Pads of the chain above the
+  # root, which every sink shares, are then taken off one at a time, the
+  # one nearest the source first, while the mean lies over the target by
+  # more than half a buffer's delay. This moves every sink alike.
+  proc trim_common {root clock target offsets} {
+    set block [ord::get_db_block]
+    set removed_pads 0
+    while {1} {
+      set values [dict values [arrivals $clock $offsets]]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      if {$mean - $target <= 0.05} break
+      set pad {}
+      set net [$block findNet $root]
+      while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} break
+        if {[string match clkpad_* [$inst getName]] && [string match sg13g2_buf_* $master]} {
+          set pad [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 2} break
+      }
+      if {$pad eq ""} break
+      remove_buffers $pad
+      estimate_parasitics -placement
+      incr removed_pads
+    }
+    return $removed_pads
   }
 
   # arrivals at the sinks: count, earliest, mean, latest

@@ -52,6 +52,11 @@ CTS_TOLERANCE           ?= 0.10
 # keeps the mean inside the plan's 2.0 to 2.4 ns
 CTS_ECO_TARGET_CHANNEL  ?= 2.20
 
+# load in pF over which a clock buffer of a late branch becomes a buf_16 in
+# the channel's ECO on extracted wires: the heaviest net of run r34's latest
+# branch read 0.23 pF, the trunk nets of the channel about 0.05
+CHANNEL_ECO_CLOCK_STRONG_CAP ?= 0.10
+
 # the top's clk_core trunk from the clock switch to the spine's middle: one
 # buf_16 every CTS_TRUNK_PITCH um; and the top tree's buffer distance
 CTS_TRUNK_PITCH    ?= 450

@@ -299,6 +299,12 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 balance_clock_tree clk_core clk_core $::env(CTS_TARGET) $::env(CTS_TOLERANCE) \
   $::env(CTS_MACRO_OFFSETS) 10 $reports/cts_balance.txt
+set trimmed [::clock_balance::trim_common clk_core clk_core $::env(CTS_TARGET) $::env(CTS_MACRO_OFFSETS)]
+detailed_placement
+estimate_parasitics -placement
+set report [open $reports/cts_balance.txt a]
+puts $report "common pads removed: $trimmed; [::clock_balance::summary clk_core $::env(CTS_MACRO_OFFSETS)]"
+close $report
 set host_latest [tcl::mathfunc::max {*}[dict values [::clock_balance::arrivals clk_host $::env(CTS_HOST_OFFSETS)]]]
 balance_clock_tree clk_host_pin clk_host [expr {$host_latest - $::env(CTS_TOLERANCE)}] $::env(CTS_TOLERANCE) \
   $::env(CTS_HOST_OFFSETS) 10 $reports/cts_balance_host.txt

@@ -32,6 +32,8 @@ set eco_clock_reach    [expr {[info exists ::env(ECO_CLOCK_REACH)] ? $::env(ECO_
 set eco_weak_span      [expr {[info exists ::env(ECO_WEAK_SPAN)] ? $::env(ECO_WEAK_SPAN) : 0}]
 # and the slew in ns over which an SRAM input counts as a violator (0: its limit)
 set eco_sram_in_slew   [expr {[info exists ::env(ECO_SRAM_IN_SLEW)] ? $::env(ECO_SRAM_IN_SLEW) : 0}]
+# and whether each input port gets an antenna diode beside its pin
+set eco_port_diodes [expr {[info exists ::env(ECO_PORT_DIODES)] ? $::env(ECO_PORT_DIODES) : 0}]
 # and the distance in um from its driver over which an SRAM input gets an
 # antenna diode beside its pin (0: none)
 set eco_sram_diode_reach [expr {[info exists ::env(ECO_SRAM_DIODE_REACH)] ? $::env(ECO_SRAM_DIODE_REACH) : 0}]
@@ -50,10 +52,13 @@ report_routed $reports/eco_${mode}_before.txt
 # routed and the gated banks north of the column up to 0.17 ns late
 # (clk_core 2.186 to 2.669 ns in run r19). Extracted wires before this
 # repair matched the final ones within 0.08 ns at every sink, since the
-# route that follows is much the same. So one round of padding and moving
-# late branches up is made here, on the wires as routed, ahead of the
-# repairs. Its new nets have no wires yet, so their sinks read a little
-# early until the route below.
+# route that follows is much the same. So the tree is sped up and padded
+# once here, on the wires as routed, ahead of the repairs. Pads' new nets
+# have no wires yet, so their sinks read a little early until the route
+# below. Late branches get stronger buffers on their heavy nets and are not
+# moved up: a move loads the net above it with a wire that the extraction
+# does not hold, and in run r34 six moves onto one net made its other
+# branch the latest (2.527 to 2.581 ns).
 # Cells as routed, before the clock round and the repairs: only cells added
 # or resized after this point move in legalization.
 set cells {}
@@ -66,8 +71,12 @@ if {[llength $eco_clock_targets]} {
   set report [open $reports/eco_${mode}_clocks.txt w]
   foreach {clock target} $eco_clock_targets {
     puts $report "$clock before: [::clock_balance::summary $clock {}]"
-    lassign [::clock_balance::round $clock $clock $target $::env(ECO_CLOCK_TOLERANCE) {} 0.05] padded moved
-    puts $report "$clock target $target ns: $padded cells added, $moved branches moved up"
+    set strong [::clock_balance::strengthen $clock $clock $target $::env(ECO_CLOCK_TOLERANCE) {} \
+      $::env(ECO_CLOCK_STRONG_CAP) 8]
+    puts $report "$clock strengthened: $strong buffers to buf_16; [::clock_balance::summary $clock {}]"
+    lassign [::clock_balance::round $clock $clock $target $::env(ECO_CLOCK_TOLERANCE) {} 0.05 0] padded moved
+    puts $report "$clock target $target ns: $padded cells added, $moved chain buffers removed"
+    puts $report "$clock after: [::clock_balance::summary $clock {}]"
   }
   close $report
   puts [read [open $reports/eco_${mode}_clocks.txt]]
@@ -375,6 +384,34 @@ proc diode_sram_inputs {tag reach_um} {
   return $index
 }
 
+# A partition's input is joined in the level above, whose router and
+# antenna repair see no gate behind the pin, since the abstract carries no
+# antenna areas. In run r34 the top's rst_core_n wire to one channel climbed
+# to TopMetal2 and broke the ratio by process step at the first gate. Each
+# input port therefore gets a diode just inside its pin, which joins the net
+# below the pin's layer and protects every gate behind it.
+proc diode_input_ports {tag} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set core [$block getCoreArea]
+  set index 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    set diode [odb::dbInst_create $block $master eco_port_diode_$index]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr index
+  }
+  puts "eco $tag: $index diodes beside input ports"
+  return $index
+}
+
 # Only new and resized cells move in legalization.
 proc legalize_changed {cells} {
   set block [ord::get_db_block]
@@ -519,6 +556,9 @@ if {$eco_grt_repair} {
   }
   if {$eco_sram_diode_reach > 0} {
     diode_sram_inputs $mode $eco_sram_diode_reach
+  }
+  if {$eco_port_diodes} {
+    diode_input_ports $mode
   }
   legalize_changed $cells
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
