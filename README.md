@@ -40,17 +40,17 @@ registers of one clock and by the reset race test).
 
 ## Targets and results
 
-Both levels are signed off: `signoff run` gives SIGNOFF PASS on
-`tmrx_channel` and on `tmrx`, in wideband, narrowband and scan_shift, on
-the layouts of run r34 (`runs/r34_core_reset_gates.rst`), built with
-the flow of 09c85d6 from the RTL of 9c1c508. Its build was
-filled in steps, and no run from an empty build has been made of it (the
-last, r33 at 68e4559, rebuilt r32 byte for byte). The project's own
-checks pass on r34 except two: flat timing, whose west-port mean misses
-its bound by 3 ps, and antennas by process step, with 8 markers on one
-net (below). No pending row is left, so `signoff/pending` is
-absent. The table gives the specification's targets against the figures
-of r34.
+The design is not signed off. That needs one `make signoff` from a clean
+checkout with SIGNOFF PASS at every level and every project script
+passing, and until then each miss stands in `signoff/pending` with its
+figure. The figures below are those of run r34
+(`runs/r34_core_reset_gates.rst`), built in steps with the flow of
+09c85d6 from the RTL of 9c1c508: `signoff run` gave SIGNOFF PASS on
+`tmrx_channel` and on `tmrx` in all three modes, and two project checks
+failed (flat timing's west-port mean and antennas by process step). The
+RTL and flow of this commit differ from r34's (the frame memory's port A
+under the writer's reset, and the clock and antenna changes below), so
+r34's layout is not that of this commit.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
