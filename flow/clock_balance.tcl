@@ -195,6 +195,10 @@ namespace eval ::clock_balance {
     set upper_driver [$upper_output getInst]
     set upper_cell [[$upper_driver getMaster] getName]
     if {[string match sg13g2_dlygate* $upper_cell]} { return 0 }
+    # Nor onto a clock gate, whose output is of drive 1: in run r35 three
+    # leaf buffers moved onto one gate's output read 0.33 ns of slew there
+    # once routed, and the bank was the channel's latest (2.475 ns).
+    if {[string match *lgcp* $upper_cell]} { return 0 }
     if {$upper_cell in {sg13g2_buf_1 sg13g2_buf_2}} {
       $upper_driver swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
     }

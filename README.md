@@ -18,7 +18,7 @@ glitch-free mux).
 The specification is in `doc/` (start with `doc/specification.rst` and
 `doc/interface.rst`).
 
-The RTL was frozen at commit 170e9a9. Seven later changes each had a reason
+The RTL was frozen at commit 170e9a9. Eight later changes each had a reason
 from a review, a report or a failing test: ec8975b adds `dc_source` and the
 west port's switch guard (second review, case SR-5); 02c7b8d opens the
 channel's clock gate during the handover reset (gate-level simulation from
@@ -36,7 +36,10 @@ register and gates it and the buffer ownership's load with the core
 reset, which can then only turn them off (a core reset before the last
 clk_core edge could tear a status read or hand over a frame with a length
 that is part cleared, found by the reset-crossing check extended to
-registers of one clock and by the reset race test).
+registers of one clock and by the reset race test); and 918d08a enables
+the frame memory's port A only under the same gate (that edge could write
+a word of the frame being written into the buffer that the reader holds,
+at an address whose buffer bit was already cleared).
 
 ## Targets and results
 
@@ -84,7 +87,7 @@ r34's layout is not that of this commit.
 Closed: sign-off of both levels in all three modes (SIGNOFF PASS), the
 layout targets (utilization, routing channels, IR drop), the
 specification and review table, bit-exact reference models of both
-levels, the frozen RTL with its seven later changes, the self-checking
+levels, the frozen RTL with its eight later changes, the self-checking
 testbench (twelve runs, with line and branch coverage over 90% at each
 level), the mutant bars of both levels, the constraints of both levels in
 three modes, the hand-off views of both levels (GDS, LEF, Liberty at slow,
