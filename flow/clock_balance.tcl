@@ -481,6 +481,78 @@ namespace eval ::clock_balance {
     return $removed_pads
   }
 
+  # The latest sink's own path is then sped up while it lies over the band:
+  # of the buffers above it whose sinks are all later than the target, the
+  # one with the most load for its drive is made one size larger, with fresh
+  # timing each round. In run r35 the latest bank hung below a buf_1 pad
+  # that drove three loads, and the slow edge reached the gate behind it.
+  # A larger buffer loads its driver more, and behind a clock gate that cost
+  # more than it gained, so a change that leaves the latest sink no earlier
+  # is taken back.
+  proc speed_latest {root clock target tolerance offsets rounds} {
+    set block [ord::get_db_block]
+    set sizes {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+    set drives {sg13g2_buf_1 1 sg13g2_buf_2 2 sg13g2_buf_4 4 sg13g2_buf_8 8}
+    set resized 0
+    set tried {}
+    for {set i 0} {$i < $rounds} {incr i} {
+      set times [arrivals $clock $offsets]
+      set latest {}
+      set late -Inf
+      dict for {pin time} $times {
+        if {$time > $late} {
+          set late $time
+          set latest $pin
+        }
+      }
+      if {$late <= $target + $tolerance} break
+      set tree {}
+      walk [$block findNet $root] $times tree
+      set span [spans $tree $times]
+      set net [[sta::sta_to_db_pin [sta::find_pin $latest]] getNet]
+      set best {}
+      set best_load 0
+      while {$net ne "NULL" && [dict exists $tree [$net getName]]} {
+        set inst [$block findInst [dict get $tree [$net getName] driver]]
+        if {$inst eq "NULL"} break
+        set master [[$inst getMaster] getName]
+        lassign [dict get $span [$net getName]] low high
+        if {[dict exists $drives $master] && $low >= $target && [$inst getName] ni $tried} {
+          sta::redirect_string_begin
+          report_net -digits 4 [$net getName]
+          set text [sta::redirect_string_end]
+          if {![regexp {Total capacitance: ([0-9.]+)(-([0-9.]+))?} $text -> cap - high_cap]} {
+            error "clock_balance: no capacitance for net [$net getName]"
+          }
+          if {$high_cap ne ""} { set cap $high_cap }
+          set load [expr {$cap / [dict get $drives $master]}]
+          if {$load > $best_load} {
+            set best $inst
+            set best_load $load
+          }
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+      }
+      if {$best eq ""} break
+      set from [[$best getMaster] getName]
+      $best swapMaster [[ord::get_db] findMaster [dict get $sizes $from]]
+      lappend tried [$best getName]
+      set after [tcl::mathfunc::max {*}[dict values [arrivals $clock $offsets]]]
+      if {$after >= $late - 0.001} {
+        $best swapMaster [[ord::get_db] findMaster $from]
+        puts [format "clock_balance: latest %.3f ns, %s stays %s (latest %.3f ns one size up)" $late [$best getName] $from $after]
+        continue
+      }
+      incr resized
+      puts [format "clock_balance: latest %.3f to %.3f ns, %s %s to %s" $late $after [$best getName] $from \
+        [dict get $sizes $from]]
+    }
+    return $resized
+  }
+
   # arrivals at the sinks: count, earliest, mean, latest
   proc summary {clock offsets} {
     set values [dict values [arrivals $clock $offsets]]

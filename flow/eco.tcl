@@ -74,6 +74,8 @@ if {[llength $eco_clock_targets]} {
     set strong [::clock_balance::strengthen $clock $clock $target $::env(ECO_CLOCK_TOLERANCE) {} \
       $::env(ECO_CLOCK_STRONG_CAP) 8]
     puts $report "$clock strengthened: $strong buffers to buf_16; [::clock_balance::summary $clock {}]"
+    set faster [::clock_balance::speed_latest $clock $clock $target $::env(ECO_CLOCK_TOLERANCE) {} 20]
+    puts $report "$clock latest path: $faster buffers one size up; [::clock_balance::summary $clock {}]"
     lassign [::clock_balance::round $clock $clock $target $::env(ECO_CLOCK_TOLERANCE) {} 0.05 0] padded moved
     puts $report "$clock target $target ns: $padded cells added, $moved chain buffers removed"
     puts $report "$clock after: [::clock_balance::summary $clock {}]"
