@@ -88,7 +88,10 @@ if {[llength $eco_clock_targets]} {
 # rest: clkbuf_3_6_0__13717_ drove u_memory.write_data[16] 655 um away, and
 # its clock pin read 195.95 ps of slew at typical against 150 in sign-off
 # of run r24. Sinks of a leaf net that lie over ECO_CLOCK_REACH um from its
-# driver get a buf_8 of their own at their centre.
+# driver get a buf_8 of their own at their centre. The tree's dummy loads
+# (clkload*) count as sinks: in run r35 one on the leaf of
+# u_memory.read_select, whose pad stood 400 um east of them beside the
+# SRAM column, kept the net from this repair, and sign-off read 182.85 ps.
 if {$eco_clock_reach > 0} {
   set master [[ord::get_db] findMaster sg13g2_buf_8]
   set index 0
@@ -101,7 +104,8 @@ if {$eco_clock_reach > 0} {
     set leaf_net 1
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
-      if {![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+      if {![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]] \
+          && ![string match clkload* [[$iterm getInst] getName]]} {
         set leaf_net 0
         break
       }
