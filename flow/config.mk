@@ -108,6 +108,11 @@ CHANNEL_ECO_WEAK_SPAN     ?= 350
 # from its leaf buffer and read 195.95 ps of clock slew at typical against
 # 150 in run r24; at 250 um twelve sinks qualify
 CHANNEL_ECO_CLOCK_REACH   ?= 250
+# clock-pin slew in ns at slow, on the channel ECO's extracted wires, over
+# which the pin's driver becomes a buf_16: sign-off's limit is 150 ps at
+# typical, and u_reader.queued[0] read 0.266 ns at slow against 153.07 ps
+# at typical in run r38
+CHANNEL_ECO_CLOCK_SLEW ?= 0.20
 # distance in um from its driver over which an SRAM input of the channel gets
 # an antenna diode beside its pin in the ECO: B_ADDR[3] of SRAMs 2 and 3,
 # driven from 560 and 660 um away over the SRAM column, broke the antenna

@@ -28,6 +28,9 @@ set eco_sram_out_span  [expr {[info exists ::env(ECO_SRAM_OUT_HPWL)] ? $::env(EC
 # and the distance in um from its leaf driver over which a clock sink gets a
 # buffer of its own (0: none)
 set eco_clock_reach    [expr {[info exists ::env(ECO_CLOCK_REACH)] ? $::env(ECO_CLOCK_REACH) : 0}]
+# and the slew in ns at slow over which a clock pin's driver becomes a
+# buf_16 (0: none)
+set eco_clock_slew     [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 0}]
 # and the span in um over which a drive-1 cell's net gets a buffer (0: none)
 set eco_weak_span      [expr {[info exists ::env(ECO_WEAK_SPAN)] ? $::env(ECO_WEAK_SPAN) : 0}]
 # and the slew in ns over which an SRAM input counts as a violator (0: its limit)
@@ -134,6 +137,28 @@ if {$eco_clock_reach > 0} {
     incr index
   }
   puts "eco $mode: $index clock buffers beside sinks over $eco_clock_reach um from their leaf driver"
+}
+
+# A leaf pad of the host tree drove seven clock pins over 0.35 pF of
+# routed wire, and sign-off read 153.07 ps of slew at typical against 150
+# at u_reader.queued[0] in run r38 (0.266 ns at slow). The driver of each
+# clock pin over ECO_CLOCK_SLEW ns at slow on the extracted wires becomes a
+# buf_16. Its wires stay as routed.
+if {$eco_clock_slew > 0} {
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set upsized {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $eco_clock_slew} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}} continue
+    $inst swapMaster $master
+    lappend upsized [$inst getName]
+  }
+  puts "eco $mode: [llength $upsized] clock drivers to buf_16 for clock pins over $eco_clock_slew ns of slew: $upsized"
 }
 
 # ----------------------------------------------------------------------------
