@@ -123,7 +123,7 @@ of each.
 
 The state of each finding's covering tests is given below, from the
 testbench and the project's own tests on RTL and on the final netlists of
-both levels, and from the sign-off of both levels in run r32.
+both levels, and from the sign-off of both levels in run r39.
 
 .. list-table::
    :header-rows: 1
@@ -144,21 +144,22 @@ both levels, and from the sign-off of both levels in run r32.
        in their sign-off (gatesim). The reset-crossing check passes on the
        RTL of both levels, with the channel's loads under its handover
        reset, ``select_taken`` and ``read_select`` waived by name, and the
-       reset race test passes.
+       reset race test passes on the snapshot, the ownership and the frame
+       memory.
    * - DR-6, DR-10
      - Covered. The top meets setup in sign-off at every corner
-       (+0.033 ns), with the lock detector's prefix adders mapped on their
+       (+0.146 ns), with the lock detector's prefix adders mapped on their
        own and its window length decoded a cycle ahead.
    * - DR-7
      - Covered by flat timing of both levels' final netlists. At slow,
-       clk_core insertion reaches 4.686 ns (wideband) and 4.666 ns
-       (narrowband), skew is 0.283 ns and the west-port mean 4.622 ns and
-       4.602 ns, inside 5.1 ns, 0.7 ns and 4.5 ns within 0.2 ns.
+       clk_core insertion reaches 4.801 ns (wideband) and 4.771 ns
+       (narrowband), skew is 0.507 ns and the west-port mean 4.631 ns and
+       4.601 ns, inside 5.1 ns, 0.7 ns and 4.5 ns within 0.2 ns.
    * - DR-8
      - Covered at zero delay by the clock switch test. The SDF run at the
-       slow corner reads clk_wb low phases of 3.5085 ns at clk_core, as
-       the finding expects, since the path from the gate falls 0.19 ns
-       slower than it rises. Pulse widths at the registers pass sign-off.
+       slow corner reads clk_wb low phases of 3.4985 ns at clk_core, as
+       the finding expects, since the path from the gate falls about
+       0.2 ns slower than it rises. Pulse widths at the registers pass sign-off.
    * - DR-9, DR-11, DR-12
      - Covered. The bench runs pass on RTL.
 

@@ -34,8 +34,8 @@ target is given below.
    * - Output delay budget of ``dc_freq``, ``dc_freq_valid``, ``dc_source``
      - 65% of the selected source period
 
-The routed block of run r32 measures a mean arrival of 4.622 ns at the
-west-port registers in wideband and 4.602 ns in narrowband, at the slow
+The delivered block (run r39) measures a mean arrival of 4.631 ns at the
+west-port registers in wideband and 4.601 ns in narrowband, at the slow
 corner, from the project's flat timing of both levels.
 
 The neighbour drives samples from its last adder and applies a frequency word

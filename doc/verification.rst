@@ -300,9 +300,10 @@ Sign-off takes twelve runs at most, so ``west_follow`` and ``lockstep`` run
 in one simulation after ``switch``, ``rate``, ``scan_clock`` and
 ``low_gain`` after ``narrowloop``, and ``apply_after_reset``,
 ``disable_midframe``, ``length_change`` and ``lock_apply`` after ``meet``,
-each from both resets and with its own seed. Under sign-off in run r32 the
-twelve simulations took 20.1 s of RTL simulation together, under the 40 s
-above which sign-off notes that gatesim and mutants slow down.
+each from both resets and with its own seed. Under sign-off in run r39 the
+twelve simulations took 16.5 s of RTL simulation at the top and 14.5 s in
+the channel's sign-off, under the 40 s above which sign-off notes that
+gatesim and mutants slow down.
 
 Before these runs were added, the twelve runs took about 25 s together and
 reached 100% of the RTL's lines and 99.8% of its branches at both levels.

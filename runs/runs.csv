@@ -74,3 +74,7 @@ r34_core_reset_gates,tmrx_channel,gds,9c1c508,0.118,,0.017,0,0,389724,22011
 r34_core_reset_gates,tmrx_channel,signoff,9c1c508,0.329,,0.036,,,,
 r34_core_reset_gates,tmrx,gds,9c1c508,-0.029,,0.091,0,0,340650,25766
 r34_core_reset_gates,tmrx,signoff,9c1c508,0.134,,0.076,,,,
+r39_release_runs,tmrx_channel,gds,42b8a71,0.274,,0.048,0,0,390762,22115
+r39_release_runs,tmrx_channel,signoff,42b8a71,0.486,,0.039,,,,
+r39_release_runs,tmrx,gds,42b8a71,-0.062,,0.085,0,0,339358,25717
+r39_release_runs,tmrx,signoff,42b8a71,0.146,,0.100,,,,

@@ -43,44 +43,42 @@ at an address whose buffer bit was already cleared).
 
 ## Targets and results
 
-The design is not signed off. That needs one `make signoff` from a clean
-checkout with SIGNOFF PASS at every level and every project script
-passing, and until then each miss stands in `signoff/pending` with its
-figure. The figures below are those of run r34
-(`runs/r34_core_reset_gates.rst`), built in steps with the flow of
-09c85d6 from the RTL of 9c1c508: `signoff run` gave SIGNOFF PASS on
-`tmrx_channel` and on `tmrx` in all three modes, and two project checks
-failed (flat timing's west-port mean and antennas by process step). The
-RTL and flow of this commit differ from r34's (the frame memory's port A
-under the writer's reset, and the clock and antenna changes below), so
-r34's layout is not that of this commit.
+Both levels are signed off at commit 42b8a71: one `make signoff` in a
+fresh clone with an empty `build/` (run r39,
+`runs/r39_release_runs.rst`) gave SIGNOFF PASS on `tmrx_channel` and on
+`tmrx` in wideband, narrowband and scan_shift, and every project script
+that it runs passed. `signoff/pending` is therefore absent. One plan
+figure is still missed: the channel's clk_core reads 2.118 to 2.430 ns
+with a skew of 0.312 ns in the flow, against 2.0 to 2.4 ns and 0.3 ns
+(below). The table gives the specification's targets against the
+figures of r39.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Sign-off, all three modes, both levels | SIGNOFF PASS | SIGNOFF PASS on both (28 checks on the channel, 30 on the top, the lock and level checks included) | r34 |
-| Throughput | 1 sample per core cycle | 1 (sign-off figure `bench_samples_per_cycle`) | r34 |
-| Carrier loop latency | at most 13 cycles | 12 (`bench_loop_latency_cycles`) | r34 |
-| Channel timing, sign-off | met in every mode and corner | setup +0.329 ns, hold +0.036 ns | r34 |
-| Top timing, sign-off | met in every mode and corner | setup +0.134 ns, hold +0.076 ns | r34 |
-| Flat timing of both levels | met in every mode and corner | setup +0.228 ns (wideband, slow), hold +0.003 ns (wideband and narrowband, fast); in scan_shift over the pins that shift loads, hold +0.003 ns; the verdict fails on the west-port mean (below) | r34, flat timing |
-| Electrical, clocks, DRC, LVS, antennas, routing | clean at both levels | pass at both levels; the kit's extra DRC rules, left out of sign-off, gave no error on the channels of runs r26 and r27 (not run since) | r34 |
-| Antennas by process step (project check) | kit's ratios, channels included | 8 markers, missed: one net, the top's `rst_core_n` wire to `u_channel_2`, on Metal4 to TopMetal2 at a gate 10 um inside the channel (below) | r34, antenna-strict |
-| Placed cells | about 78,000 | 113,810 without fill (25,766 in the top and 22,011 in each of four channels), 46% over | r34 |
-| Channel utilization | 52% | 52.87% (cells 389,724 um2 and SRAMs 385,067 um2 over the core) | r34, layout-targets |
+| Sign-off, all three modes, both levels | SIGNOFF PASS | SIGNOFF PASS on both (28 checks on the channel, 30 on the top, the lock and level checks included) | r39 |
+| Throughput | 1 sample per core cycle | 1 (sign-off figure `bench_samples_per_cycle`) | r39 |
+| Carrier loop latency | at most 13 cycles | 12 (`bench_loop_latency_cycles`) | r39 |
+| Channel timing, sign-off | met in every mode and corner | setup +0.486 ns, hold +0.039 ns | r39 |
+| Top timing, sign-off | met in every mode and corner | setup +0.146 ns, hold +0.100 ns | r39 |
+| Flat timing of both levels | met in every mode and corner | setup +0.151 ns (wideband, slow), hold +0.046 ns (wideband and narrowband, fast); in scan_shift over the pins that shift loads, hold +0.046 ns | r39, flat timing |
+| Electrical, clocks, DRC, LVS, antennas, routing | clean at both levels | pass at both levels; the kit's extra DRC rules, left out of sign-off, gave no error on the channels of runs r26 and r27 (not run since) | r39 |
+| Antennas by process step (project check) | kit's ratios, channels included | 0 markers on the top's GDS | r39, antenna-strict |
+| Placed cells | about 78,000 | 114,177 without fill (25,717 in the top and 22,115 in each of four channels), 46% over | r39 |
+| Channel utilization | 52% | 52.94% (cells 390,762 um2 and SRAMs 385,067 um2 over the core) | r39, layout-targets |
 | Channel outline, die | fixed at RTL freeze | channel 1,452.00 x 1,009.26 um (1,465,446 um2); die 2,984.16 x 2,298.52 um (6,859,151 um2), 1.30:1 | r13 on |
-| Routing channels between partitions | at most 40 um | 39.84 um, both column gaps | r34, layout-targets |
-| Static IR drop | at most 1% at the top, 3% summed | top 0.100% (VDD) and 0.126% (VSS), channel 0.049% and 0.063%, summed 0.149% and 0.190% | r34, layout-targets |
-| Power | | channel 18.500 mW, top with four channels 105.819 mW (sign-off estimate) | r34 |
-| clk_core insertion, block | at most 5.1 ns | 4.898 ns wideband, 4.878 ns narrowband | r34, flat timing |
-| clk_core skew, block | at most 0.7 ns | 0.502 ns in both modes | r34, flat timing |
-| West-port mean arrival | 4.5 ns within 0.2 ns | 4.703 ns wideband (missed by 3 ps), 4.682 ns narrowband | r34, flat timing |
-| clk_core inside the channel | 2.0 to 2.4 ns, skew 0.3 ns | 2.077 to 2.581 ns, mean 2.239 ns, skew 0.505 ns at slow (flow, scaled wires), missed | r34 |
-| Clock switch pulse width | no clk_core pulse under 3.7 ns | 3.7035 ns on the final top netlist (3 seeds, 600 writes each) | r34 |
-| Clock switch time | within 6 clk_nb cycles | at most 4.942 clk_nb cycles (zero delay) | r34 |
-| Scan chains | ten chains flushed at clk_scan | 10 of 10 on the final netlists | r34 |
-| Four-state after reset | no unknown control output | 320 checks passed on the final netlist | r34 |
-| Reset crossings (project check) | no load torn by a reset that leaves it alone | none; gated 6 at the top and 23 in the channel; waived by name 6 at the top and 63 in the channel (below) | r34, reset-crossings |
-| Reset race (project test) | every status read one capture, every frame whole or discarded | 0 of 1,960 snapshot and 0 of 750 ownership cases failed | r34, reset-race |
+| Routing channels between partitions | at most 40 um | 39.84 um, both column gaps | r39, layout-targets |
+| Static IR drop | at most 1% at the top, 3% summed | top 0.106% (VDD) and 0.118% (VSS), channel 0.058% and 0.047%, summed 0.163% and 0.164% | r39, layout-targets |
+| Power | | channel 18.507 mW, top with four channels 105.379 mW (sign-off estimate) | r39 |
+| clk_core insertion, block | at most 5.1 ns | 4.801 ns wideband, 4.771 ns narrowband | r39, flat timing |
+| clk_core skew, block | at most 0.7 ns | 0.507 ns in both modes | r39, flat timing |
+| West-port mean arrival | 4.5 ns within 0.2 ns | 4.631 ns wideband, 4.601 ns narrowband | r39, flat timing |
+| clk_core inside the channel | 2.0 to 2.4 ns, skew 0.3 ns | 2.118 to 2.430 ns, mean 2.257 ns, skew 0.312 ns at slow (flow, scaled wires), missed | r39 |
+| Clock switch pulse width | no clk_core pulse under 3.7 ns | 3.7035 ns on the final top netlist (3 seeds, 600 writes each) | r39 |
+| Clock switch time | within 6 clk_nb cycles | at most 4.942 clk_nb cycles (zero delay) | r39 |
+| Scan chains | ten chains flushed at clk_scan | 10 of 10 on the final netlists | r39 |
+| Four-state after reset | no unknown control output | 320 checks passed on the final netlist | r39 |
+| Reset crossings (project check) | no load torn by a reset that leaves it alone | none; gated 6 at the top and 23 in the channel; waived by name 6 at the top and 63 in the channel (below) | r39, reset-crossings |
+| Reset race (project test) | every status read one capture, every frame whole or discarded, no word written into a held buffer | 0 of 1,960 snapshot, 0 of 750 ownership and 0 of 962 memory cases failed | r39, reset-race |
 
 ## Closed and open
 
@@ -94,39 +92,31 @@ three modes, the hand-off views of both levels (GDS, LEF, Liberty at slow,
 typical and fast, netlist, SPEF), and the project's own scripts (scan
 shift, four-state, clock switch with its SDF run, channel utilization,
 routing-channel widths, the IR sum of both levels, reset crossings on the
-RTL of both levels, and the reset race test).
+RTL of both levels, the reset race test, and antennas by process step,
+for which the channel's ECO puts an antenna diode just inside each of its
+68 inputs, since its abstract carries no antenna areas for the top's
+router). `make reset-order` reports the orders on which the core reset's
+gates rely on r39's layouts, with margins of at least 1.357 ns at slow
+and 0.478 ns at fast (the SRAMs' port A enables, fast).
 
 Left out, and open:
 
-- Flat timing fails on the west-port mean at wideband, slow: 4.703 ns
-  against 4.5 ns within 0.2 ns, a miss of 3 ps (narrowband 4.682 ns).
-  Its slack and the other clock bounds pass. The top's tree is balanced
-  against the channels, and in r34 the channel's latest sinks came out
-  at 2.581 ns, so every top register is later than in r32 (west mean
-  4.622 ns there).
-- The channel's clk_core in the flow reads 2.077 to 2.581 ns with a skew
-  of 0.505 ns at slow, against the plan's 2.0 to 2.4 ns and 0.3 ns (r32:
-  2.100 to 2.397 ns, 0.297 ns). After its clock tree it read 2.133 to
-  2.364 ns; the spread grew in its ECO and route, which the flow does
-  not yet correct. Sign-off's clock checks pass.
-- Antennas by process step (`make antenna-strict`) find 8 markers on
-  the top's GDS (Metal4, Metal5, TopMetal1 and TopMetal2, two each), at
-  one gate 10 um inside `u_channel_2` beside its `rst_core_n` pin: the
-  top's wire to that pin climbs to the upper metals. The channel's LEF
-  carries no gate area for its inputs, so the top's router cannot repair
-  such a net, and sign-off's antenna check, which reads the kit's deck,
-  passes it. r32's route happened to stay under the ratios.
-- The figures come from a build filled in steps (r34); `make signoff`
-  from an empty build has not been run on this commit.
-- The placed cell count, 113,810 without fill in r34, is 46% over the
+- The channel's clk_core in the flow reads 2.118 to 2.430 ns with a skew
+  of 0.312 ns at slow, against the plan's 2.0 to 2.4 ns and 0.3 ns. The
+  ECO on extracted wires brought it to 2.082 to 2.368 ns, and the ECO's
+  own route then moved its latest bank (gate `_28087__part4`, 86
+  registers) about 0.05 ns later. Sign-off's clock checks, flat timing's
+  insertion, skew and west-port mean, and the top's balance, which counts
+  the channel at its mean of 2.257 ns, all pass.
+- The placed cell count, 114,177 without fill in r39, is 46% over the
   specification's about 78,000, mainly in the CORDIC, the loop gain
   multiplies and the CIC integrators.
 - The top's last setup repair (`flow/eco_setup.tcl`) works on the last
   route's wires, where the resizer's own buffering stops (RSZ-0074): it
   sizes gates and puts a buf_4 beside each gate of drive 1 on a net of
   over 150 um on the worst paths, and then routes the level whole again.
-  The top's sign-off setup slack is +0.134 ns; the flow's own final
-  timing on scaled wires reads -0.029 ns at one carrier-filter register.
+  The top's sign-off setup slack is +0.146 ns; the flow's own final
+  timing on scaled wires reads -0.062 ns at one endpoint.
   The west inputs keep two hold delay cells each from the repair in
   scan_shift, where their registers' D pins are never loaded.
 - In the channel, the handover reset (the host reset as the core side
@@ -158,19 +148,19 @@ Left out, and open:
 - The channel's clock gates are split by place ahead of its tree (run
   r30, `runs/r30_channel_gate_split.rst`), which met the channel's
   clk_core band and skew target in r30 to r33 but cost about 1 mW a
-  channel (18.087 against 17.057 mW in r32; 18.500 mW in r34) and
+  channel (18.087 against 17.057 mW in r32; 18.507 mW in r39) and
   0.27 ns of the channel's setup slack at sign-off.
-- Flat hold in scan_shift over every pin reads -0.090 ns at slow and
-  -0.110 ns at fast, on functional D pins of scan flops, which shift
+- Flat hold in scan_shift over every pin reads -0.316 ns at slow and
+  -0.253 ns at fast, on functional D pins of scan flops, which shift
   never loads, and is listed for information; the verdict counts the
-  pins that shift loads (+0.003 ns). A capture mode, which the specification does not define,
+  pins that shift loads (+0.046 ns). A capture mode, which the specification does not define,
   would need those paths timed.
 - The top's Liberty is of wideband and times the west ports and the even
   scan chains from clk_wb, since the timing model takes arcs only from
   clocks at ports and clk_core is generated inside the top.
 - The clock switch test's SDF run at slow, which is for information,
-  passes its 305 checks but counts clk_wb low phases of 3.5205 ns at
-  clk_core, 0.18 ns under the source's, since the path from the gate
+  passes its 305 checks but counts clk_wb low phases of 3.4985 ns at
+  clk_core, 0.21 ns under the source's, since the path from the gate
   falls slower than it rises. The 3.7 ns bound is that of the zero-delay
   run, and the pulse width at the registers is judged by sign-off.
 - Mutant 104 of the top's control draw (`state_wb` without reset) survives
@@ -204,9 +194,9 @@ The test command, which CI runs, is
 
     make ci
 
-`.ci/run` passed at 549b49f in about 20 minutes, in a fresh clone with
-an empty HOME. It passed earlier at 4829f50 in 32 minutes and at 688bd8e
-in 20 minutes, beside run r33. It places both levels, checks them against the floorplan and
+`.ci/run` passed at dcb8516 in 19 minutes, in a fresh clone with an
+empty HOME, beside run r35. The commits after it change the clock tree
+and ECO stages, which CI does not reach, and documents. It places both levels, checks them against the floorplan and
 scan targets, runs the early sign-off of both levels, the testbench,
 coverage and mutants under `signoff`, the clock switch test and the
 four-state check on RTL, the reset-crossing check on RTL, the reset race
@@ -230,8 +220,8 @@ signoff` from an empty `build/` gave both levels SIGNOFF PASS at commit
 | `make flat-timing-test` | Flat timing on constraints without slack, which it must fail |
 | `make reset-crossings` | Registers whose load or data a reset that leaves them alone decides, on the RTL of both levels (`flow/reset_crossings.py`) |
 | `make reset-crossings-test` | That check on four small designs of its own, two that it must fail and two that it must pass |
-| `make reset-race` | The status snapshot and the buffer ownership against a core reset near the last clk_core edge, in Icarus with delays (`tests/reset_race`) |
-| `make reset-order` | From the fall of `rst_core_n`, the reset orders that the snapshot and the ownership rely on, on the routed levels (a report, `flow/reset_order.tcl`) |
+| `make reset-race` | The status snapshot, the buffer ownership and the frame memory against a core reset near the last clk_core edge, in Icarus with delays (`tests/reset_race`) |
+| `make reset-order` | From the fall of `rst_core_n`, the reset orders that the snapshot, the ownership and the frame memory's port A rely on, on the routed levels (a report, `flow/reset_order.tcl`) |
 | `make layout-targets` | Channel utilization, routing-channel widths, IR sum of both levels |
 | `make antenna-strict` | Antennas by process step on the top's GDS, channels included (`flow/antenna_strict.py`) |
 | `make antenna-strict-test` | That check on two small layouts of its own, one that it must fail and one that it must pass |
