@@ -29,9 +29,9 @@ detector's window length a cycle ahead (sign-off setup, -0.62 ns in the
 window compare); 32c7360 makes the top's host side see the core reset, and
 the apply's core half the host reset, at edges of their own clock (a reset
 falling near such an edge could tear a status read or an acknowledged
-write, found by the reset-crossing check); and b47e425 keeps the lock
+write, found by the reset-crossing check); b47e425 keeps the lock
 detector from publishing a window total that an apply must discard (bench
-run `lock_apply`); and 9c1c508 makes the status snapshots' capture a
+run `lock_apply`); 9c1c508 makes the status snapshots' capture a
 register and gates it and the buffer ownership's load with the core
 reset, which can then only turn them off (a core reset before the last
 clk_core edge could tear a status read or hand over a frame with a length
