@@ -196,4 +196,5 @@ at the port::
 - Flat hold in scan_shift over every pin, for information, reads
   -0.316 ns at slow and -0.253 ns at fast (r34: -0.090 and -0.110 ns),
   on D pins that shift never loads.
-- CI (``.ci/run``) ran at dcb8516, not at 42b8a71.
+- CI (``.ci/run``) ran at dcb8516 and at fd27338 (after this record),
+  not at 42b8a71 itself.

@@ -194,9 +194,8 @@ The test command, which CI runs, is
 
     make ci
 
-`.ci/run` passed at dcb8516 in 19 minutes, in a fresh clone with an
-empty HOME, beside run r35. The commits after it change the clock tree
-and ECO stages, which CI does not reach, and documents. It places both levels, checks them against the floorplan and
+`.ci/run` passed at fd27338 in 18 minutes, in a fresh clone with an
+empty HOME; the commit after it changes only this README. It places both levels, checks them against the floorplan and
 scan targets, runs the early sign-off of both levels, the testbench,
 coverage and mutants under `signoff`, the clock switch test and the
 four-state check on RTL, the reset-crossing check on RTL, the reset race
